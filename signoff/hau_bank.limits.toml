@@ -1,0 +1,26 @@
+# Dinajpur-HAU bank partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 116000                    # twice the bank's estimate of 58,000
+
+[limits]
+ir_drop_pct = 1.0                 # partition's share of 3% per rail; the top has 2.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x128 = 2.0, fakeram7_64x256 = 2.0, fakeram7_256x34 = 1.0, fakeram7_64x28 = 1.0 }
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.680                 # 1.47 GHz
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0                  # 100 MHz scan shift
+uncertainty_ns = [0.008, 0.020]
