@@ -97,7 +97,18 @@ package hau_pkg;
 
   // ARITHMETIC
   localparam logic [31:0] CANONICAL_NAN = 32'h7FC0_0000;
-  localparam int FP_ADD_LATENCY = 2;      // register stages of hau_fp_add
-  localparam int FP_MUL_LATENCY = 2;      // register stages of hau_fp_mul
+  localparam int FP_ADD_LATENCY = 3;      // register stages of hau_fp_add
+  localparam int FP_MUL_LATENCY = 3;      // register stages of hau_fp_mul
+  localparam int RECIP_LATENCY  = 1 + 4 * FP_MUL_LATENCY + 2 * FP_ADD_LATENCY;   // seed register and two steps
+
+  // Cycles from the start of a hit in hau_evaluator to its done_valid.
+  function automatic int EVAL_LATENCY(int lanes);
+    case (lanes)
+      1:       return 51;
+      2:       return 46;
+      3:       return 41;
+      default: return 39;
+    endcase
+  endfunction
 
 endpackage

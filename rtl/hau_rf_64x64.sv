@@ -1,0 +1,25 @@
+// Parking register file wrapper, read and write on one clock.
+module hau_rf_64x64 (
+  input  logic        clk,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  // Every write stores the whole word.
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .wen_in    (wen),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (rdata)
+  );
+
+endmodule
