@@ -1,0 +1,65 @@
+# TOOLS
+# Synthesis is gatesyn, layout laypnr and equivalence eqcheck; the project's Makefile names only
+# the variables and macros below.
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(KIT)/lib/NLDM
+
+# SYNTHESIS SETTINGS
+# Slow corner, LVT as the main flavour and SLVT where timing needs it. The leakage price keeps
+# SLVT well under the specification's 35% of cells.
+SYNTH_FLAVOURS := LVT SLVT
+SYNTH_CELL_LIBS := $(foreach v,$(SYNTH_FLAVOURS),$(KIT_LIB)/asap7sc7p5t_AO_$(v)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(v)_SS_nldm_220122.lib.gz $(KIT_LIB)/asap7sc7p5t_OA_$(v)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(v)_SS_nldm_211120.lib.gz $(KIT_LIB)/asap7sc7p5t_SEQ_$(v)_SS_nldm_220123.lib)
+SYNTH_MACRO_LIBS := $(foreach m,fakeram_256x128 fakeram7_256x34 fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(KIT_LIB)/$(m).lib)
+SYNTH_TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+SYNTH_LEFS := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+# DFFHQx4 has no scan twin, and the falling-edge flops, latches and set/reset flops have none either.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*
+SYNTH_LEAK_PRICE := 1.0
+
+# $(call run_synthesis,TOP,OUT_DIR,SDC,PARAMETERS,BLACKBOXES)
+run_synthesis = mkdir -p $(2) && SYNTH_OUT=$(2) SYNTH_TOP=$(1) SYNTH_SDC=$(3) SYNTH_PARAMS="$(4)" \
+  SYNTH_BLACKBOXES="$(5)" SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(RTL_FILES)" \
+  SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_TECH_LEF=$(SYNTH_TECH_LEF) \
+  SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+  $(SYNTH_TOOL) --run-record $(2)/run.json tools/synth.tcl > $(2)/log.txt 2>&1 \
+  || { tail -20 $(2)/log.txt; false; }
+SYNTH_SCRIPT := tools/synth.tcl
+
+# LAYOUT
+# $(call run_layout,SCRIPT,LOG): OpenROAD commands, in the environment that the recipe sets
+run_layout = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) -log $(2) $(1) > /dev/null \
+  || { grep -E 'ERROR|Error' $(2) | tail -5; false; }
+
+# $(call run_check,SCRIPT,LOG): a check in the layout tool; its findings are printed
+run_check = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) -log $(2) $(1) > /dev/null; status=$$?; \
+  grep -E '^(FAIL|utilization|chain|check_floorplan)' $(2); [ $$status -eq 0 ]
+
+# EQUIVALENCE (eqcheck)
+# The netlist written after placement is compared with a reference of the RTL. Scan is held off
+# and the scan outputs are left out of both. eqcheck refuses links and inputs in its own folder,
+# so it runs in the real build folder with its inputs one folder below.
+EQUIV_WALL := 3600
+define run_equivalence
+set -e; work=$$(readlink -f $(2))/equivalence; rm -rf $$work; mkdir -p $$work/in; \
+$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)) \
+  $(addprefix --blackbox ,$(3)) $(addprefix -G ,$(4)) --remove-port scan_out \
+  -o $$work/in/reference.v --findings $$work/in/findings.txt $(RTL_FILES) > $$work/ref.log 2>&1; \
+FLOW_BUILD=$(2) FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_PARTITIONS="$(5)" EQUIV_NETLIST=$$work/in/netlist.v \
+  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) -log $$work/netlist.log flow/equivalence_netlist.tcl > /dev/null; \
+cp -r $(2)/synth/stages $$work/in/stages; \
+printf '%s\n' \
+  "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+  "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
+  "liberty_files: [$$(echo $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]" \
+  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk']" \
+  "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: $(EQUIV_WALL)" "threads: $(THREADS)" \
+  "report_json: report.json" "log_file: eqcheck.log" > $$work/job.yaml; \
+cd $$work; status=0; $(EQUIV_TOOL) --config job.yaml > run.txt 2>&1 || status=$$?; tail -3 run.txt; \
+if [ $$status -ne 0 ]; then echo "eqcheck $(1): exit $$status, not proved"; exit 1; fi; echo "eqcheck $(1): equivalent"
+endef
