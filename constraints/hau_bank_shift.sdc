@@ -1,0 +1,33 @@
+# CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs come with a typical view only, so their arcs carry 10% instead of 5%.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34 */fakeram7_64x256 */fakeram7_64x28}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# TEST MODE
+# Shift mode: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# PARTITION PORTS
+set inputs [delete_from_list [all_inputs] [get_ports clk]]
+# The abstract views are written with ideal_port_drive set, since a driving cell here would be
+# counted into every arc of the views.
+if {![info exists ideal_port_drive]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 3000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 3000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
