@@ -1,0 +1,167 @@
+LEVELS := hau_bank hau_finish hau_top
+PARTITIONS := hau_bank hau_finish
+THREADS ?= 4
+RTL_FILES ?= rtl/hau_pkg.sv $(filter-out rtl/hau_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+B := build
+
+-include tools/tools.mk
+-include model/cases.mk
+-include model/murphi.mk
+-include tb/bench.mk
+-include tests/unit/unit.mk
+
+.PHONY: all synth floorplan place abstract early check-floorplan check-floorplan-fault equivalence sizing pictures FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs or its settings changes, not their dates: each
+# stamp is rewritten only when the hash of what it lists differs from the one it holds.
+# $(call stamp_rule,STAMP,FILES,SETTINGS)
+define stamp_rule
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_COMMON := flow/common.tcl flow/pins.tcl
+level_scripts = flow/$(1)/setup.tcl $(pdn_script_$(1))
+pdn_script_hau_bank := flow/partition_pdn.tcl
+pdn_script_hau_finish := flow/partition_pdn.tcl
+pdn_script_hau_top := flow/hau_top/pdn.tcl
+abstract_views = $(B)/$(1)/abstract/$(1).lef $(foreach c,SS TT FF,$(B)/$(1)/abstract/$(1)_$(c).lib)
+
+# SYNTHESIS
+# The top is built with the partitions as black boxes; their timing comes from the abstracts in layout.
+synth_blackboxes_hau_top := hau_bank hau_finish
+synth_params_hau_bank := LERP_LANES=4
+
+define synth_level
+$(eval $(call stamp_rule,$(B)/$(1)/synth/inputs.sha,$(RTL_FILES) $(SYNTH_SCRIPT) constraints/$(1)_func.sdc,$(SYNTH_CELL_LIBS) $(SYNTH_DONT_USE) $(SYNTH_LEAK_PRICE) $(synth_params_$(1)) $(synth_blackboxes_$(1))))
+$(B)/$(1)/synth/synth.v: $(B)/$(1)/synth/inputs.sha
+	@echo "synthesis: $(1)"
+	@$$(call run_synthesis,$(1),$(B)/$(1)/synth,constraints/$(1)_func.sdc,$(synth_params_$(1)),$(synth_blackboxes_$(1)))
+	@grep -E '^(cells|registers|area|worst slack)' $(B)/$(1)/synth/results.txt
+synth-$(1): $(B)/$(1)/synth/synth.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+synth: $(addprefix synth-,$(LEVELS))
+
+# LAYOUT STAGES
+# Each stage leaves a database and a DEF, so a run restarts from the stage whose inputs changed.
+layout_env = FLOW_BUILD=$(B)/$(1) FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_PARTITIONS="$(2)" \
+  FLOW_NETLIST=$(B)/$(1)/synth/synth.v
+
+partitions_hau_top := $(PARTITIONS)
+
+define layout_level
+$(eval $(call stamp_rule,$(B)/$(1)/floorplan.sha,$(B)/$(1)/synth/synth.v $(FLOW_COMMON) $(call level_scripts,$(1)) flow/$(1)/floorplan.tcl flow/scan_swap.tcl constraints/$(1)_func.sdc $(foreach p,$(partitions_$(1)),$(call abstract_views,$(p))),$(THREADS)))
+$(B)/$(1)/floorplan.odb: $(B)/$(1)/floorplan.sha
+	@echo "floorplan: $(1)"
+	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/$(1)/floorplan.tcl,$(B)/$(1)/floorplan.log)
+floorplan-$(1): $(B)/$(1)/floorplan.odb
+
+$(eval $(call stamp_rule,$(B)/$(1)/place.sha,$(B)/$(1)/floorplan.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/$(1)/place.tcl flow/scan_stitch.tcl constraints/$(1)_func.sdc,$(THREADS)))
+$(B)/$(1)/place.odb: $(B)/$(1)/place.sha
+	@echo "placement: $(1)"
+	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/$(1)/place.tcl,$(B)/$(1)/place.log)
+	@cat $(B)/$(1)/place.wns.txt
+place-$(1): $(B)/$(1)/place.odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+# PARTITION ABSTRACTS
+# LEF from the placed block, and one Liberty view per corner, each written in a session of its own
+# with one corner loaded.
+define abstract_level
+$(eval $(call stamp_rule,$(B)/$(1)/abstract.sha,$(B)/$(1)/place.odb $(FLOW_COMMON) flow/abstract.tcl constraints/$(1)_func.sdc,))
+$(call abstract_views,$(1)) &: $(B)/$(1)/abstract.sha
+	@echo "abstract: $(1)"
+	@mkdir -p $(B)/$(1)/abstract
+	@for corner in SS TT FF; do \
+	  FLOW_CORNER=$$$$corner $(call layout_env,$(1),) $$(call run_layout,flow/abstract.tcl,$(B)/$(1)/abstract/$$$$corner.log) || exit 1; \
+	done
+abstract-$(1): $(call abstract_views,$(1))
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_level,$(level))))
+abstract: $(addprefix abstract-,$(PARTITIONS))
+
+# FLOORPLAN AND SCAN CHECK
+# flow/check_floorplan.tcl holds each placed level to the floorplan and scan targets.
+# check-floorplan-fault damages a copy of the placed bank and passes only if the check catches it.
+define check_level
+check-floorplan-$(1): $(B)/$(1)/place.odb
+	@FLOW_BUILD=$(B)/$(1) FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_PARTITIONS="$(partitions_$(1))" \
+	  CHECK_DB=$(B)/$(1)/place.odb $$(call run_check,flow/check_floorplan.tcl,$(B)/$(1)/check_floorplan.log)
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_level,$(level))))
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+
+check-floorplan-fault: $(B)/hau_bank/place.odb
+	@FLOW_BUILD=$(B)/hau_bank FLOW_LEVEL=hau_bank FLOW_THREADS=$(THREADS) FLOW_PARTITIONS= \
+	  $(call run_layout,tests/faults/floorplan_fault.tcl,$(B)/hau_bank/fault.log)
+	@if FLOW_BUILD=$(B)/hau_bank FLOW_LEVEL=hau_bank FLOW_THREADS=$(THREADS) FLOW_PARTITIONS= \
+	    CHECK_DB=$(B)/hau_bank/fault.odb $(call run_check,flow/check_floorplan.tcl,$(B)/hau_bank/fault_check.log); then \
+	  echo "check-floorplan-fault: the damaged floorplan passed"; false; \
+	else \
+	  for finding in "is MY" "on the north side" "does not reach scan_out" "signal layers are"; do \
+	    grep -q "$$finding" $(B)/hau_bank/fault_check.log || { echo "check-floorplan-fault: missed '$$finding'"; exit 1; }; \
+	  done; \
+	  echo "check-floorplan-fault: the check caught every planted fault"; \
+	fi
+
+# SIGN-OFF EARLY RUN
+# Constraints and taps of each placed level, in every mode and corner.
+define early_level
+early-$(1): $(B)/$(1)/place.odb
+	signoff run signoff/$(1).toml --early $(B)/$(1)/place.def
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
+early: $(addprefix early-,$(LEVELS))
+
+# EQUIVALENCE
+# The last netlist of the flow (placed, with scan) against the RTL, scan held off.
+define equivalence_level
+equivalence-$(1): $(B)/$(1)/place.odb
+	@$$(call run_equivalence,$(1),$(B)/$(1),$(synth_blackboxes_$(1)),$(synth_params_$(1)),$(partitions_$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call equivalence_level,$(level))))
+equivalence: $(addprefix equivalence-,$(LEVELS))
+
+# SIZING
+# Bank cells at each LERP_LANES setting; the parameter is overridden in synthesis only.
+sizing: $(foreach lanes,1 2 3 4,$(B)/sizing/lanes$(lanes)/synth.v)
+	@for lanes in 1 2 3 4; do \
+	  printf "LERP_LANES=%s " $$lanes; grep -E '^(cells|area)' $(B)/sizing/lanes$$lanes/results.txt | tr '\n' ' '; echo; \
+	done
+$(B)/sizing/lanes%/synth.v: $(B)/hau_bank/synth/inputs.sha
+	@$(call run_synthesis,hau_bank,$(B)/sizing/lanes$*,constraints/hau_bank_func.sdc,LERP_LANES=$*,)
+
+# PICTURES
+# Placed layouts drawn by the open OpenROAD from their DEF.
+define picture_level
+picture-$(1): $(B)/$(1)/place.odb
+	@QT_QPA_PLATFORM=offscreen FLOW_PARTITIONS="$(partitions_$(1))" PICTURE_RESOLUTION=$(if $(filter hau_top,$(1)),0.5,0.25) \
+	  PICTURE_DEF=$(B)/$(1)/place.def PICTURE_PNG=$(B)/$(1)/place.png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(B)/$(1)/picture.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call picture_level,$(level))))
+pictures: $(addprefix picture-,$(LEVELS))
+
+# CONTINUOUS INTEGRATION
+# The README's test command. The sign-off command judges the function at every level; the flow
+# runs at full size as far as it goes, and its placed databases are held to the constraints, the
+# floorplan and scan targets, and the RTL.
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+define function_level
+function-$(1):
+	signoff run signoff/$(1).toml --only $(SIGNOFF_FUNCTION) -j 4 --out $(B)/signoff/function-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call function_level,$(level))))
+function: $(addprefix function-,$(LEVELS))
+
+.PHONY: ci function model-checks
+model-checks: model-test cases-check unit latency
+ci: function model-checks place early check-floorplan check-floorplan-fault equivalence

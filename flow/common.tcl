@@ -1,0 +1,148 @@
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set kit_lib $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_cells {fakeram_256x128 fakeram7_256x34 fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64}
+set flavours {LVT SLVT}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
+set tap_cell TAPCELL_ASAP7_75t_L
+set site asap7sc7p5t
+
+set build $::env(FLOW_BUILD)
+set level $::env(FLOW_LEVEL)
+set_thread_count $::env(FLOW_THREADS)
+
+# Liberty of one corner (SS, TT or FF): standard cells of every flavour, then macros and partitions.
+proc corner_libs {corner} {
+  global kit_lib flavours macro_cells
+  set libs {}
+  foreach flavour $flavours {
+    lappend libs $kit_lib/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
+    lappend libs $kit_lib/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+    lappend libs $kit_lib/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
+    lappend libs $kit_lib/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+    lappend libs $kit_lib/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+  }
+  foreach macro $macro_cells {
+    lappend libs $kit_lib/$macro.lib
+  }
+  foreach partition $::env(FLOW_PARTITIONS) {
+    lappend libs build/$partition/abstract/${partition}_$corner.lib
+  }
+  return $libs
+}
+
+proc load_kit {corner} {
+  global tech_lef cell_lefs platform macro_cells
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach macro $macro_cells {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach partition $::env(FLOW_PARTITIONS) {
+    read_lef build/$partition/abstract/$partition.lef
+  }
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+}
+
+proc load_constraints {} {
+  global platform level dont_use_cells
+  read_sdc constraints/${level}_func.sdc
+  source $platform/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+}
+
+proc snap {value pitch {offset 0}} {
+  expr {round(($value - $offset) / $pitch) * $pitch + $offset}
+}
+
+proc snap_down {value pitch {offset 0}} {
+  expr {floor(($value - $offset) / $pitch + 1e-9) * $pitch + $offset}
+}
+
+# Instances of one macro master, in name order.
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc macro_size {master} {
+  set cell [[ord::get_db] findMaster $master]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]
+}
+
+# Placed setup timing at the slow corner, with the SDC's derates and uncertainty.
+proc report_placed_timing {name} {
+  global build
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1 > $build/$name.wns.txt
+  report_tns -digits 1 >> $build/$name.wns.txt
+  report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $build/$name.endpoints.txt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/$name.paths.txt
+  report_design_area > $build/$name.area.txt
+}
+
+# Core box {x0 y0 x1 y1} in microns, as the rows made it.
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($dbu)} }
+}
+
+# Partition instance behind a port, or "" for the level's own logic. An output is followed back
+# to its driver, an input forward to its loads, through buffers and inverters only.
+proc port_partition {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] && [$master getName] in {hau_bank hau_finish}} {
+          return [$inst getName]
+        }
+        if {![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} continue
+        foreach other [$inst getITerms] {
+          if {($output ? [$other isInputSignal] : [$other isOutputSignal]) && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+
+# Scan chains whose ports the level's own flops are stitched between.
+proc own_scan_chains {} {
+  set chains {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] && [port_partition [$bterm getName]] eq ""} {
+      lappend chains $index
+    }
+  }
+  lsort -integer $chains
+}

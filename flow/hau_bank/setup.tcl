@@ -1,0 +1,22 @@
+# OUTLINE
+# The outline follows the bank columns and rows of the top (201 x 156 um); the core keeps four
+# rows and 19 sites to the die edge for pin access.
+set die_area [list 0 0 $bank_width $bank_height]
+set core_area [list 1.026 1.08 [expr {$bank_width - 1.026}] [expr {$bank_height - 1.08}]]
+set target_utilization 62.0
+
+# MACROS
+# One row along the north edge, flush with the core. Every macro is R0, so its pin edge (M4,
+# west) faces a channel of logic: 16 um for the two attribute SRAMs stacked at the west end,
+# 8 um for the tag column and each segment data SRAM. The evaluator takes the rest of the east side.
+set west_channel 16.0
+set macro_channel 8.0
+set macro_gap 2.16                     ;# between stacked macros
+set macro_halo 2.0                     ;# rows kept off each macro edge
+
+# LAYERS
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# PLACEMENT
+set place_density 0.70
