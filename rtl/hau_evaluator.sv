@@ -119,7 +119,7 @@ module hau_evaluator
   endfunction
 
   if (R_LATENCY != 10 || schedule_latency() != LATENCY) begin : g_schedule_mismatch
-    $error("evaluator schedule does not fit the lane latency or EVAL_LATENCY");
+    $fatal(1, "evaluator schedule does not fit the lane latency or EVAL_LATENCY");
   end
 
   function automatic logic [4:0] phase_of(int offset);
