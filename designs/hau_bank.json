@@ -66,7 +66,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gathered",
+      "+test=misses",
+      "+test=config",
+      "+test=reset",
+      "+test=backpressure",
+      "+test=taper",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_bank0"
   },
