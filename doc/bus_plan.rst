@@ -1,11 +1,11 @@
 Dinajpur-HAU bus plan
 =====================
 
-The partitions abut across 10 um channels, so a bus that crosses a bank does so as a
+The partitions abut across channels of about 10 um, so a bus that crosses a bank does so as a
 feedthrough with one register stage (a station) inside the bank. A bank drives the pins of a
-feedthrough on the same track at both edges, and because partition origins lie on a 0.192 um grid,
-the pins of two abutting partitions face each other on the same track. The top then joins them with a
-straight wire across the channel.
+feedthrough on the same track at both edges, and because the partition origins lie on the grid
+given in the specification (section Floorplan), the pins of two abutting partitions face each other
+on the same track. The top then joins them with a straight wire across the channel.
 
 Layers
 ------
@@ -13,8 +13,8 @@ Layers
 * West-east buses enter and leave a bank on M4 and M6 pins and run through the logic rows, since the
   macros along the north edge block M1 to M4. Across a channel the top joins them on the same layers.
 * North-south buses use M5 pins on the north and south edges and M5 inside the bank.
-* The top routes signals up to M7, which runs vertically only, so no top-level bus turns over a
-  partition. M8 and M9 carry power only.
+* Over the partitions the top routes signals on M7 only, which runs vertically, so no top-level bus
+  turns over a partition (specification, section Floorplan).
 
 =================================================================  ===========  ==========
 buses                                                              direction    layers
@@ -26,16 +26,17 @@ fill, line request and request credits                             north-south  
 Buses
 -----
 
-Latencies are register stages counted from the first register of the bus. Measured figures are
-added here once the latency testbench runs on the routed design.
+Latencies are register stages counted from the first register of the bus. The three that the
+specification limits were measured by the latency bench on the RTL, without contention, and are
+marked *measured*. The others follow from the register stages of the RTL.
 
 ==========================  =====  ======================================  ==================  =====================
-bus                         bits   path and stations                       feedthrough         latency (planned)
+bus                         bits   path and stations                       feedthrough         latency
 ==========================  =====  ======================================  ==================  =====================
-hit, north row              103    row bus register (west strip),          ``u_bank0``         intake port to far
-                                   queue of ``u_bank0``, its station,                          queue 3 (limit 4)
-                                   queue of ``u_bank1``
-hit, south row              103    the same through ``u_bank2``            ``u_bank2``         3 (limit 4)
+hit, north row              103    row bus register (west strip),          ``u_bank0``         intake FIFO entry to
+                                   queue of ``u_bank0``, its station,                          far queue 3, limit 4
+                                   queue of ``u_bank1``                                        (*measured*)
+hit, south row              103    the same through ``u_bank2``            ``u_bank2``         the same
                                    to ``u_bank3``
 hit credits, per row        2      own credit pulse register of each       ``u_bank0``,        1 from the west bank,
                                    bank, station of the west bank,         ``u_bank2``         2 from the east bank
@@ -45,17 +46,17 @@ park lane A                 248    park register (west strip), stations    ``u_b
                                    finish input register, register file                        register
 park lane B                 248    the same through ``u_bank2`` and        ``u_bank2``,        4
                                    ``u_bank3``                             ``u_bank3``
-result of a west bank       264    own result register of ``u_bank0``      ``u_bank1``,        2 (limit 4)
-                                   (``u_bank2``), station of ``u_bank1``   ``u_bank3``
-                                   (``u_bank3``), finish input register
-result of an east bank      264    own result register, finish input                           1 (limit 4)
+result of a west bank       264    own result register of ``u_bank0``      ``u_bank1``,        result register to
+                                   (``u_bank2``), station of ``u_bank1``   ``u_bank3``         finish input 2,
+                                   (``u_bank3``), finish input register                        limit 4 (*measured*)
+result of an east bank      264    own result register, finish input                           1, limit 4
                                    register
 result credits, per row     2      finish credit pulse registers,          ``u_bank1``,        1 to the east bank,
                                    station of the east bank                ``u_bank3``         2 to the west bank
-fill                        518    fill port register (north strip),       ``u_bank0``,        fill port to far
-                                   stations of ``u_bank0`` and             ``u_bank1``         SRAM write 3
-                                   ``u_bank1``, stations of ``u_bank2``                        (limit 5)
-                                   and ``u_bank3``
+fill                        518    fill port register (north strip),       ``u_bank0``,        fill port register to
+                                   stations of ``u_bank0`` and             ``u_bank1``         far segment SRAM
+                                   ``u_bank1``, stations of ``u_bank2``                        write 3, limit 5
+                                   and ``u_bank3``                                             (*measured*)
 line request, per column    49     own request register of ``u_bank2``     ``u_bank0``,        1 from a north bank,
                                    (``u_bank3``), station of ``u_bank0``   ``u_bank1``         2 from a south bank,
                                    (``u_bank1``), request FIFO (north                          to the request FIFO
@@ -68,21 +69,27 @@ slot release                8      release register (finish), stations     ``u_b
 ==========================  =====  ======================================  ==================  =====================
 
 The fill port register fans out in the north strip straight to ``fill_n_in`` of both north banks.
-A bank writes its SRAMs on the edge after its fill station, so the north banks write at E2 and
-the south banks at E3, counted from the fill port register at E0. Stations that a placement does not
-use are tied off at the top: the hit and park outputs of the east banks, the result feedthrough of
-the west banks, the fill output of the south banks, the request feedthrough of the south banks and
-the slot release of the south row.
+Every bank registers ``fill_n_in`` twice on the same edge. One station register drives the SRAM
+write data along the north edge, and a second copy drives only the ``fill_s_out`` pins on the south
+edge, because one register could not reach both within the cycle at first placement. A bank writes
+its SRAMs on the edge after its fill station, so the north banks write at E2 and the south banks at
+E3, counted from the fill port register at E0.
+
+Stations that a placement does not use are tied off at the top: the hit outputs of the east banks,
+the result feedthrough of the west banks, the fill output of the south banks, the request
+feedthrough of the south banks and the slot release of the south row. The park lane outputs of the
+east banks feed the finish partition.
 
 Pin counts
 ----------
 
 A bank has 890 west-east pin rows, each row holding the two ends of one feedthrough bit or one
 single pin: 248 park lane, 103 hit bus, 3 credit rows, 8 slot release and 528 for the result buses,
-among which the reset, bank id and scan pins take the free west ends. Over the 150 um of its west and
-east edges, alternating M4 (48 nm pitch) and M6 (64 nm pitch) offer 3,125 and 2,343 tracks, so a row
-has a track every seven M4 or five M6 tracks. The 618 north-south pin columns (518 fill, 98 request,
-2 request credit) use 4,125 M5 tracks over 198 um, one pin every six tracks.
+among which the reset, bank id and scan pins take the free west ends. Between the 1.5 um corner
+margins its west and east edges are 153 um long, where alternating M4 (48 nm pitch) and M6 (64 nm
+pitch) offer 3,187 and 2,390 tracks, so a row has a track every seven M4 or five M6 tracks. The 618
+north-south pin columns (518 fill, 98 request, 2 request credit) use 4,125 M5 tracks over 198 um, one
+pin every six tracks.
 
 Port budgets
 ------------
@@ -100,22 +107,8 @@ total (680 ps less 20 ps uncertainty)                  660
 =====================================================  ======
 
 Both partitions' constraints use an input delay and an output delay of 430 ps (200 + 230) on each
-port. A bus whose channel wire and skew would exceed 200 ps gets another station. With 10 um channels
-and a pin mismatch of at most 20 ps none does (*plan estimate*), and flat timing across both levels
-checks the sum.
-
-The top ports carry the external budgets of the specification, the time that the path takes
-outside the unit.
-
-=================  ======================  ==========
-interface          ports                   budget, ps
-=================  ======================  ==========
-intake (west)      ``intake*``             270
-line request       ``req_*``               300
-(north)
-fill (north)       ``fill_*``              340
-result (east)      ``res_*``               370
-reset and scan     ``rst_n``, ``scan_*``   270
-=================  ======================  ==========
-
-In scan shift mode each port has 3 ns.
+port. A bus whose channel wire and skew would exceed 200 ps gets another station. With channels of
+about 10 um and a pin mismatch of at most 20 ps none does (*plan estimate*), and flat timing across
+both levels checks the sum. The top ports carry the external budgets given in the integration
+notes, section Port budgets, and in scan shift mode every partition port carries the same budget as
+the top ports.

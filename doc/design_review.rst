@@ -2,10 +2,11 @@ Dinajpur-HAU design review
 ==========================
 
 The plan was reviewed before any design work by readers who had only the requirements and the plan.
-Each finding below comes with the case that fails, and all fixes are in the specification. Three later
-findings (R13 to R15) came up once the reset, power and partition budgets were worked out in detail,
-and they went through the same review. The "covered by" column names the testbench run, the model or
-the flow step that shows the fix works.
+Each finding below comes with the case that fails, and all fixes are in the specification. Findings
+R13 to R15 were raised against the plan after the first review round. The "covered by" column names
+the testbench run, the model or the flow step that shows the fix works, and the outcome column gives
+the state of the design as built. Bench runs named as passing pass on the RTL. No recorded run covers
+the netlists yet.
 
 .. list-table::
    :header-rows: 1
@@ -22,10 +23,10 @@ the flow step that shows the fix works.
        invalidate, a hit on strand 5 still hits the line fetched from A0 + 5. Segments fail the same
        way.
      - serious
-     - A base write also clears the valid bits of its cache in all four banks. Tags are
-       ``seg_id[31:10]`` and ``strand_id[26:6]`` with parity.
-     - bench run ``config``; bank pipeline model
-     - model: counterexample without the clear, none with it
+     - A base write also clears the valid bits of its cache in all four banks, and the tags hold
+       ids with a parity bit.
+     - bench run ``config``, bank pipeline model
+     - The model fails without the clear and passes with it. The bench run passes.
    * - R2
      - H1 misses line X and holds MSHR 0. An invalidate clears the valid bits. H2, after the
        invalidate, misses X, merges into MSHR 0 and completes with the line requested before the
@@ -34,8 +35,8 @@ the flow step that shows the fix works.
      - serious
      - A configuration leaves the bank queue only when L1, L2 and the miss queue are empty and all
        MSHRs are idle.
-     - bank pipeline model; bench run ``config`` (case C2 below)
-     - model: counterexample without the wait, none with it
+     - bank pipeline model, bench run ``config`` (case C2 below)
+     - The model fails without the wait and passes with it. The bench run passes.
    * - R3
      - With the miss queue at 3 of 4, hit A misses in cycle t and hit B, already looked up in t + 1,
        also misses and finds no entry. Three of four MSHRs in use and two new lines fail the same
@@ -43,8 +44,8 @@ the flow step that shows the fix works.
      - serious
      - A lookup starts only while free miss-queue entries, free MSHRs of each kind and free
        ready-buffer entries each outnumber the lookups in flight.
-     - bank pipeline model; bench run ``misses`` (case C1 below)
-     - model: counterexample without the reservation, none with it
+     - bank pipeline model, bench run ``misses`` (case C1 below)
+     - The model fails without the reservation and passes with it. The bench run passes.
    * - R4
      - MSHR 0 has a request for X outstanding when the unit is reset. After reset a miss on Y takes
        MSHR 0, X's fill arrives and is written under Y. The credits that the L1 holds are granted a
@@ -53,8 +54,9 @@ the flow step that shows the fix works.
      - The L1 side of the request and fill ports is in the unit's reset domain. The unit grants
        ``FILL_CREDITS`` after it leaves reset. A fill for an idle MSHR is discarded. The interface
        specification and the integration notes state the rule.
-     - line protocol model; bench run ``reset`` (case C6 below)
-     - model: counterexample with the L1 outside the reset domain, none with the rule
+     - line protocol model, bench run ``reset`` (case C6 below)
+     - The model fails with the L1 outside the reset domain and passes with the rule. The bench
+       run passes.
    * - R5
      - A reset piped three stages deep to the partitions only lets the top's credit pulses reach
        ``u_finish`` while it is still in reset, so it starts without credits and the first result
@@ -63,18 +65,18 @@ the flow step that shows the fix works.
      - serious
      - One reset depth to every register of every level, reset stretched to at least the depth plus
        two cycles, and credit counters that load their count at reset.
-     - bench run ``reset`` with a short pulse in mid-traffic; assertion that no slot is allocated
+     - bench run ``reset`` with a short pulse in mid-traffic, assertion that no slot is allocated
        twice
-     - open until the bench run passes on RTL and netlist
+     - The bench run passes. The netlist run is open.
    * - R6
      - A 9 um north strip has 327 horizontal tracks on M4 and M6, but about 620 wires (518 fill and
        about 100 request) cross its middle. 570 north pins over a 10 um channel have at most 364
        places.
      - serious
-     - North strip 25 um, derived from the bus. Pins spread over about 60 um. Outline re-derived to
-       514 x 343 um.
+     - North strip height derived from the wires that cross it, fill and request pins spread along
+       the north edge, and the outline derived again (specification, section Floorplan).
      - placement and global route of the top: overflow in the north strip
-     - open until the top is routed
+     - The top is placed. Open until the top is routed.
    * - R7
      - The full-height finish partition cuts the east strip off from all other top area, and the top
        has no horizontal layer over a partition, so clock, reset and scan cannot reach result
@@ -82,55 +84,58 @@ the flow step that shows the fix works.
      - serious
      - The result buffer and the ``res_*`` port registers move into ``u_finish`` at its east edge.
        The east strip keeps only port buffers.
-     - top routing without an open net; sign-off timing of the ``res_*`` ports
-     - open until the top is routed
+     - top routing without an open net, sign-off timing of the ``res_*`` ports
+     - The result port registers are built in ``u_finish``. Open until the top is routed.
    * - R8
      - The bank was sized at 0.170 um2 per cell and the finish partition at 0.144. At the bank's
        figure the finish partition needs about 21,500 um2 and would sit at 74% in 56 x 333 um.
      - serious
-     - Both sized on one figure until trial synthesis, finish partition 64 x 343 um.
-     - trial synthesis cell areas; utilization check at placement
-     - open until trial synthesis
+     - Both sized on one figure until trial synthesis, then sized again from the placed areas,
+       which widened the finish partition and the die (specification, section Floorplan).
+     - trial synthesis cell areas, utilization check at placement
+     - Placed utilization is within the targets of both partitions, and is measured again after
+       routing.
    * - R9
      - Partition pins lie 100 to 600 um from the corner. A tree that branches near the root leaves
        about 550 ps unshared, about 55 ps of derate skew on top of the 40 + 60 ps split.
      - minor
-     - One trunk to the crossing of the row and middle channels, then equal branches. Skew split
-       20 ps top, 50 ps partition, 50 ps for variation.
+     - One trunk to the crossing of the row and middle channels, then equal branches, and a skew
+       split that keeps a share for variation (specification, section Clocking).
      - skew and flat timing scripts after clock tree synthesis
-     - open until the clock tree is built
+     - Open until the clock tree is built.
    * - R10
      - Both ready registers are high, a lane-1 hit and a lane-0 configuration are accepted in cycle
        t, and intake order does not say whether the hit uses the old or the new base.
      - minor
      - Intake order is by cycle, then lane 0 before lane 1.
      - bench run ``config``
-     - open until the bench run passes
+     - The bench run passes.
    * - R11
      - Radii (0.004, 0.003, 0.001, 0) at u = 1 give w = 0, so 1/w is infinite and N is infinite
        or NaN.
      - minor
-     - N = P - C where w after flushing is zero, negative, infinite or NaN. Every NaN result is
-       0x7FC00000.
-     - tapered-tip case, bench run ``taper``
-     - open until the bench run passes
+     - N = P - C for such radii, and one canonical NaN (interface specification, section Result
+       computation).
+     - tapered-tip case, bench runs ``taper`` and ``special``
+     - The bench runs pass.
    * - R12
      - The result bus is listed as 263 bits against 264 with its valid bit.
      - minor
-     - 264 bits in the bus plan.
+     - The bus plan counts the valid bit.
      - bus plan table
-     - fixed in the bus plan
+     - Fixed in the bus plan.
    * - R13
      - A short ``rst_n`` pulse ends before the logic enters reset. The logic, still running, sends a
        request for line X from MSHR 0, and it reaches the L1, which is already out of reset. After the
        logic's reset a miss on Y takes MSHR 0, and X's fill completes Y's hits with the wrong line.
        Credit pulses sent in the same window leave the L1 with more than ``FILL_CREDITS``.
      - serious
-     - The ports are gated by ``port_en`` from the first edge after ``rst_n`` falls until the logic
-       has left reset. The L1 side ignores requests and ``fill_credit`` while ``rst_n`` is low.
-       Fills for idle MSHRs are discarded.
-     - bench run ``reset`` with a short pulse; line protocol model (case C5 below)
-     - model: counterexample without the port gating, none with it; bench run open
+     - The ports are gated by the port enable from the first edge after ``rst_n`` falls until the
+       logic has left reset. The L1 side ignores requests and ``fill_credit`` while ``rst_n`` is low
+       and takes the first edge after ``rst_n`` falls as a reset edge. Fills for idle MSHRs are
+       discarded.
+     - bench run ``reset`` with a short pulse, line protocol model (case C5 below)
+     - The model fails without the port gating and passes with it. The bench run passes.
    * - R14
      - The top's static IR run sees the partitions without their load, so the top grid's drop
        looks far smaller than it is.
@@ -139,16 +144,15 @@ the flow step that shows the fix works.
        what the sign-off command takes for a hardened block from that block's run. The
        specification lists the partition powers once measured.
      - top IR run
-     - open until the top IR run
+     - Open until the top IR run.
    * - R15
      - Partition ports have no budgets, so each partition may spend the whole cycle on its side of a
        crossing and the flat path fails.
      - serious
-     - Every partition port is budgeted from the bus plan: 230 ps on the driving side, 200 ps for
-       channel wire and clock skew, 230 ps on the receiving side, 660 ps in all (680 ps less 20 ps
-       uncertainty). Both partitions' constraints use input and output delays of 430 ps.
-     - partition constraints; flat timing across levels
-     - constraints in place; flat timing open until the top is routed
+     - Every partition port is budgeted in the bus plan (section Port budgets), and both
+       partitions' constraints carry the budget as input and output delays.
+     - partition constraints, flat timing across levels
+     - The constraints are in place. Flat timing is open until the top is routed.
 
 Model counterexamples
 ---------------------
@@ -161,38 +165,44 @@ C1, lookup reservation off (R3)
    Three hits on the same segment line and the same strand, cold, with no fill returned. They start
    lookups in cycles 1, 2 and 3. The first allocates both MSHRs in L2 in cycle 3, the second merges in
    cycle 4 and fills the two-entry miss queue, and the third finds no entry in cycle 5. In the
-   ``misses`` run, six or more hits on one bank, one segment line and one strand go back to back on a
-   cold cache with fills held back for about 50 cycles, and a second burst uses five segment lines of
-   one bank. Each hit must complete with its own data.
+   ``misses`` run six hits on one cold segment line and one cold strand go to each bank back to back,
+   a storm of 64 cold lines spreads over all banks, and fills return 0 to 90 cycles after their
+   request. Each hit must complete with its own data.
 
 C2, configuration not waiting (R2)
    A hit misses both lines cold, and an attribute base change follows it. The hit allocates its MSHRs
    in cycle 3, the configuration leaves in cycle 4, and the attribute request is loaded in cycle 5 with
-   the new base, so a hit from before the change gets the new base. In the ``config`` run a hit that
-   misses its strand is followed in the next cycle by an attribute base change, with slow fills. The
-   same is done with a segment base change.
+   the new base, so a hit from before the change gets the new base. In the ``config`` run an
+   invalidate falls between two misses on one line, and a segment base change between two misses on
+   one segment id, with fills returned up to 50 cycles after their request. Configurations of every
+   opcode also come among hits in mid-traffic.
 
 C3, base write without valid clear (R1)
    A hit fetches a strand's line, an attribute base change follows, and a later hit on the same strand
-   hits the old line. In the ``config`` run a strand is warmed, the base changed and the strand hit
-   again, and the hit must request the line at the new base. The same is done for segments.
+   hits the old line. In the ``config`` run base changes of both kinds come with the old lines cached
+   and a hit right behind them, which must use the line at the new base.
 
 C4, no bypass in L2
    Two hits on the same lines, the second starting its lookup three cycles after the first, with the
    fill of the first hit's segment line in the bank's fill station while the second hit is in L2. The
-   second hit merges into the MSHR that is freed at that edge and never completes. The ``misses`` run
-   sweeps the fill delay from 0 to 12 cycles after the request and the gap between the hits from 1 to
-   4 cycles, so that both bypass cycles are met.
+   second hit merges into the MSHR that is freed at that edge and never completes. In the ``misses``
+   run a second hit on a missing line follows one to six records behind the first, with fills
+   returned 0 to 90 cycles after their request. The ``special`` run sends three more hits on a missed
+   line after a varying spacing, with fills 8 to 10 cycles after their request, so that some of them
+   read the arrays in the cycle before the fill is written.
 
 C5, no port gating (R13)
    Out of reset, ``rst_n`` is low for one cycle. Before the logic enters reset it allocates MSHR 0 for
    line X, and the request reaches the L1. The logic then resets, a miss on line Y takes MSHR 0, and
-   the L1 returns X on MSHR 0. In the ``reset`` run a one-cycle pulse comes with requests outstanding,
-   the testbench's L1 checks that no request and no credit pulse arrive while the port enable is low
-   and that four credit pulses follow, and a hit on another line of the same bank is offered in the
-   first cycle the intake is ready again.
+   the L1 returns X on MSHR 0. In the ``reset`` run a one-cycle pulse comes in mid-traffic with
+   requests outstanding. The testbench checks that the ports stay closed as the interface
+   specification describes and that the L1 never holds more than ``FILL_CREDITS`` credits. The
+   records after the pulse are offered while the ports are closed, so the first goes in on the first
+   cycle that the intake is ready again.
 
 C6, L1 outside the reset domain (R4)
    MSHR 0 requests X and the L1 takes it. ``rst_n`` falls and rises, the logic resets, a miss on Y
-   takes MSHR 0, and the L1 returns X on it. The L1 also keeps its old credits and is granted four
-   more. The testbench's L1 follows the integration rule, and the ``reset`` run checks the unit's side.
+   takes MSHR 0, and the L1 returns X on it. The L1 also keeps its old credits and is granted
+   ``FILL_CREDITS`` more. The testbench's L1 follows the integration rule. In the ``reset`` run it also
+   sends junk fills while ``rst_n`` is low and for a few edges after, and one fill to an idle MSHR
+   once it holds a credit again, all of which the unit must ignore.

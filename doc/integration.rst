@@ -3,25 +3,35 @@ Dinajpur-HAU integration notes
 
 Dinajpur-HAU sits beside the traversal unit of one ray-tracing core, with its intake on the west
 edge, its line request and fill ports on the north edge towards the L1, and its result port on the
-east edge towards the shader register files. The outline is 514 x 343 um. The port protocols and
-record layouts are given in the interface specification, and these notes cover what the surrounding
-units must do.
+east edge towards the shader register files. Its outline, partition origins and routing layers are
+derived in the specification, section Floorplan. The port protocols and record layouts are given in
+the interface specification, and these notes cover what the surrounding units must do.
 
 Outline and pins
 ----------------
 
-=================  ==========  ===================================================================
-interface          edge        placement
-=================  ==========  ===================================================================
-intake             west        both lanes bit by bit over the height of the edge, M4 and M6
-reset and scan     west        below the intake pins, M4 and M6
-line request       north       within 60 um centred on x = 230 um, M5
-fill               north       within the same 60 um, M5
-result             east        over the height of the edge, M4 and M6
-``clk``            south       x = 6 um, at the south-west corner, M5
-=================  ==========  ===================================================================
+===================  ==========  ==============================================================
+pins                 edge        placement
+===================  ==========  ==============================================================
+intake               west        160 um centred on the row channel (y = 163 um), both lanes
+                                 interleaved bit by bit with the valids and readies in the
+                                 middle, M4 and M6
+``rst_n``, scan      west        below the intake, ``rst_n``, ``scan_en``, the scan ports of
+                                 ``u_bank2`` and two of the top's own chains, M4 and M6
+scan                 west        above the intake, the other two top chains and the scan ports
+                                 of ``u_bank0``, M4 and M6
+scan                 north       scan ports of ``u_bank1``, x = 262 to 272 um, M5
+scan                 south       scan ports of ``u_bank3`` at x = 226 to 234 um and of
+                                 ``u_finish`` at x = 437 to 445 um, M5
+line request, fill   north       over the middle channel, as the specification derives, M5
+result               east        at the heights of the finish partition's own result pins, over
+                                 the height of the edge, M4 and M6
+``clk``              south       x = 6 um, at the south-west corner, M5
+===================  ==========  ==============================================================
 
-The block uses M1 to M7 for signals and M8 and M9 for power. Its grid is fed at bump points on M9.
+The scan ports of ``u_bank1``, ``u_bank3`` and ``u_finish`` leave at the mouths of the channels that
+reach those partitions, because the top has no horizontal layer over a partition. The block's grid
+is fed at bump points on M9.
 
 L1 ports in this unit's reset domain
 ------------------------------------
@@ -34,11 +44,13 @@ The L1 side of the line request and fill ports must be reset together with this 
 * clear the fill credits that it holds for this unit,
 * ignore ``req_valid`` and ``fill_credit``.
 
+The L1 must take the first rising edge of ``clk`` after ``rst_n`` falls as a reset edge as well. A
+request or fill that transfers on that edge belongs to the state that the reset discards.
+
 Without this rule a fill for a request made before the reset can reach an MSHR that was allocated
 again after it, and the new line is completed with the old line's data. The model checking of the
-line protocol shows the failure with one short ``rst_n`` pulse. The unit keeps its side quiet
-too. Its ``req_valid`` and ``fill_credit`` are low, and ``fill_valid`` is ignored, from the first edge
-after ``rst_n`` falls until one cycle after its logic has left reset. A fill whose MSHR is idle is discarded,
+line protocol shows the failure with one short ``rst_n`` pulse. The unit keeps its side quiet too,
+as the interface specification describes in section Reset. A fill whose MSHR is idle is discarded,
 but that alone does not make a stale fill safe.
 
 Credits and handshakes
@@ -47,13 +59,14 @@ Credits and handshakes
 ==========================  =================  ==================================================
 link                        count              rule
 ==========================  =================  ==================================================
-fill credits held by L1     4                  granted as four ``fill_credit`` pulses on
-                                               consecutive cycles after the unit leaves reset,
-                                               one pulse returned per fill registered
+fill credits held by L1     ``FILL_CREDITS``   granted as pulses of ``fill_credit`` after the unit
+                                               leaves reset, one pulse returned per fill
+                                               registered (interface specification, section
+                                               Protocols)
 intake                      2 records a cycle  ``intake0_ready`` = ``intake1_ready``, high while
                                                the intake FIFO has two or more free entries
-line request                1 a cycle          valid/ready; ``req_data`` holds while stalled
-result                      1 a cycle          valid/ready; ``res_data`` holds while stalled
+line request                1 a cycle          valid/ready, ``req_data`` holds while stalled
+result                      1 a cycle          valid/ready, ``res_data`` holds while stalled
 ==========================  =================  ==================================================
 
 The L1 may answer requests in any order and must echo ``req_data[47:43]`` (bank, kind, MSHR) in
@@ -63,23 +76,12 @@ requests (4 banks x 8 MSHRs) are outstanding at once.
 Clock
 -----
 
-``clk`` arrives at the south-west corner. The insertion delay from that pin to any register is
-budgeted at 650 ps, to match the neighbouring units, and the skew across the block at 120 ps. The
-figures below are plan estimates until the clock tree of the routed design is measured.
-
-====================================================  ==============
-item                                                  ps (plan)
-====================================================  ==============
-corner pin to each partition's ``clk`` pin            300
-mismatch between partition pins                       20
-partition pin to its registers                        300
-insertion from the corner pin, at most                650
-skew across both levels, at most                      120
-====================================================  ==============
-
-The top's port registers sit in the west and north strips, close to the trunk, and the result
-port registers sit at the east edge of the finish partition. Their clock arrival lies inside the same
-650 ps.
+``clk`` arrives at the south-west corner. The insertion delay from that pin to any register and the
+skew across the block are budgeted in the specification, section Clocking, to match the
+neighbouring units. They stay plan estimates until a clock tree of the routed design is measured.
+The top's port registers sit in the west and north strips, close to the trunk, and the result port
+registers sit at the east edge of the finish partition. Their clock arrival lies inside the same
+insertion budget.
 
 Port budgets
 ------------
@@ -107,13 +109,13 @@ Reset
 -----
 
 ``rst_n`` may be asserted at any time and for any length, one cycle included. The unit accepts no
-transfer until its logic has left reset, about 14 cycles after ``rst_n`` rises. A reset of this unit
-alone discards all its work in flight, so the traversal unit must not expect results for hits that
-it sent before the reset.
+transfer until its logic has left reset, and the interface specification gives the edges in
+section Reset. A reset of this unit alone discards all its work in flight, so the traversal unit
+must not expect results for hits that it sent before the reset.
 
 Power
 -----
 
-The static IR drop limit is 3% per rail across both levels, split as 2.0% in the top grid and 1.0%
-inside each partition. The top's IR run loads each partition with that partition's workload power,
-which the specification lists once measured.
+The static IR drop limit per rail is split between the top grid and the partitions as the
+specification gives in section Power. The top's IR run loads each partition with that partition's
+workload power, which the specification lists once measured.

@@ -49,9 +49,11 @@ Protocols
 * The fill port is credit based. The L1 holds the credits and sends a fill only while it holds one.
   After the unit leaves reset it grants ``FILL_CREDITS`` = 4 pulses of ``fill_credit`` on consecutive
   cycles, then returns one pulse for each fill that it registers, one cycle after the fill port
-  register. Fills may come back in any order, and each echoes in ``fill_id`` the bank, kind and MSHR
-  of its request.
-* The result port is valid/ready. Results leave out of order. The tag identifies the hit.
+  register. A return that falls within the initial grant is sent after it, so the first run of
+  pulses can be longer than ``FILL_CREDITS``. Fills may come back in any order, and each echoes in ``fill_id``
+  the bank, kind and MSHR of its request.
+* The result port is valid/ready, and ``res_valid`` and ``res_data`` are register outputs. Results
+  leave out of order. The tag identifies the hit.
 
 Records
 -------
@@ -173,7 +175,7 @@ port                 dir  width  description
 ===================  ===  =====  ==============================================================
 ``clk``              in   1      clock
 ``rst_n``            in   1      synchronous reset from the top's stage 2
-``bank_id``          in   2      {row, column}, tied at the top
+``bank_id``          in   2      {row, column}, tied at the top and registered at the pin
 ``scan_en``          in   1      scan shift enable
 ``scan_in``          in   16     scan chain inputs
 ``scan_out``         out  16     scan chain outputs
@@ -189,7 +191,7 @@ port                 dir  width  description
 ``rescr_e_in``       in   2      {credit for the west neighbour, own credit}
 ``rescr_w_out``      out  1      station copy of ``rescr_e_in[1]``
 ``fill_n_in``        in   518    fill bus from the north
-``fill_s_out``       out  518    fill station; the bank writes its SRAMs from this register
+``fill_s_out``       out  518    station of ``fill_n_in``, a copy that drives only these pins
 ``req_s_in``         in   49     request of the south neighbour
 ``req_n_own_out``    out  49     own request register
 ``req_n_fwd_out``    out  49     station of ``req_s_in``
@@ -206,7 +208,7 @@ port                 dir  width  description
 ===================  ===  =====  ==============================================================
 ``clk``              in   1      clock
 ``rst_n``            in   1      synchronous reset from the top's stage 2
-``port_en``          in   1      top port enable, registered once more here
+``port_en``          in   1      port enable register of the top
 ``scan_en``          in   1      scan shift enable
 ``scan_in``          in   16     scan chain inputs
 ``scan_out``         out  16     scan chain outputs
@@ -218,7 +220,7 @@ port                 dir  width  description
 ``park_a_in``        in   248    park lane A (north row, slots 0-63)
 ``park_b_in``        in   248    park lane B (south row, slots 64-127)
 ``rel_out``          out  8      slot release, towards ``u_bank1``
-``res_valid``        out  1      result port valid, gated by the registered ``port_en``
+``res_valid``        out  1      result port valid, a register of the next valid AND ``port_en``
 ``res_ready``        in   1      result port ready
 ``res_data``         out  336    result port record
 ===================  ===  =====  ==============================================================
@@ -247,12 +249,18 @@ first holds bits 63:0, the last bits 255:192.
 Reset
 -----
 
-While ``rst_n`` is low and until the logic has left reset, no port accepts a transfer. The port
-enable goes low at the first edge after ``rst_n`` falls. From then ``intake0_ready``,
-``intake1_ready``, ``req_valid`` and ``fill_credit`` are low and ``fill_valid`` is ignored.
-``res_valid`` is low from the second edge after ``rst_n`` falls. The port enable rises one cycle after
-the logic has left reset. The logic leaves reset 2 + 8 + 4 = 14 cycles after the synchronizer sees
-``rst_n`` high (two synchronizer stages, the stretch and the reset pipeline), for a pulse of any width.
+While ``rst_n`` is low and until the logic has left reset, no port accepts a transfer. The ports
+are closed by the port enable, a register that falls at the first edge after ``rst_n`` falls and
+rises one edge after the logic has left reset.
+
+* ``intake0_ready``, ``intake1_ready``, ``req_valid`` and ``fill_credit`` are low from the first
+  edge after ``rst_n`` falls until the port enable rises. A record or request can still transfer on
+  that first edge, and it is discarded with the rest.
+* ``fill_valid`` is ignored from the second edge after ``rst_n`` falls until the port enable rises.
+* ``res_valid`` is loaded with the next result valid ANDed with the port enable, so it is low from
+  the second edge after ``rst_n`` falls. A result can still leave on the first or second edge.
+* The logic leaves reset at the 14th edge after ``rst_n`` rises (two synchronizer stages, the
+  stretch of 8 and the pipeline of 4), and the ports open at the 15th, for a pulse of any width.
 
 A reset discards all accepted hits, pending results and outstanding line requests. The
 configuration bases return to 0 and all valid bits clear. After reset the unit grants
@@ -260,7 +268,9 @@ configuration bases return to 0 and all valid bits clear. After reset the unit g
 
 The L1 side of the request and fill ports is in this unit's reset domain. While ``rst_n`` is low the
 L1 drops the requests and fills it holds for this unit, clears its fill credits, and ignores
-``req_valid`` and ``fill_credit``. The integration notes repeat this rule.
+``req_valid`` and ``fill_credit``. It treats the first edge after ``rst_n`` falls as a reset edge
+too, so a request or fill that transfers on that edge belongs to the state that the reset
+discards. The integration notes give this rule to the L1.
 
 Where requests meet
 -------------------
@@ -280,8 +290,9 @@ Two lines on one index
    a line keeps what it read even if a fill replaces the line in the next cycle.
 
 A fill against a lookup in the same cycle
-   The fill has the SRAM port. No lookup starts in the cycle in which a fill is written, and the lookup
-   waiting at the head of the hit queue starts in the next cycle and sees the written line.
+   The fill has the SRAM port. No lookup starts in a cycle in which a bank's fill station holds a
+   fill for that bank, even one for an idle MSHR that is then discarded. The lookup waiting at the
+   head of the hit queue starts in the next cycle and sees the written line.
 
 A fill passing a missing hit
    A hit that has missed a line and has not yet reached the miss queue captures the fill of that line
@@ -300,9 +311,12 @@ A lane-1 hit beside a lane-0 configuration
    the new setting. A configuration on lane 1 is accepted and dropped.
 
 Slot release against reuse
-   A slot is released when its result leaves the result port, after its parked ray was read. The slot
-   may then be allocated again, from the second cycle after the release reaches the allocator. A slot is
-   never held by two hits, and which free slot a hit gets is the lowest free one of its half.
+   A slot is released when its result leaves the result port, after its parked ray was read. The
+   release passes a register in the finish partition, the stations of ``u_bank1`` and ``u_bank0`` and
+   the allocator's release register, and enters the free vector at the fourth edge after the one on
+   which the result left. A slot becomes a candidate one edge after it enters the free vector, so a new hit takes it
+   at the sixth edge at the earliest. A slot is never held by two hits, and a hit gets the lowest free
+   slot of its half.
 
 A result against its parking write
    The park lane record of a hit leaves the distributor on the same edge as its hit bus record. The
@@ -311,9 +325,11 @@ A result against its parking write
    asserts this.
 
 A reset in mid-traffic
-   Everything in flight is discarded, as described under Reset. Hits accepted before the reset return no
-   result. A hit offered in the first cycle in which ``intake0_ready`` is high again is accepted and
-   completes normally, and a fill of a request sent before the reset never arrives.
+   Everything in flight is discarded, as described under Reset. Hits accepted before the reset, or on
+   the first edge after ``rst_n`` falls, return no result, except one that leaves the result port on
+   the first or second edge after ``rst_n`` falls. A hit offered in the first cycle in which
+   ``intake0_ready`` is high again is accepted and completes normally, and a fill of a request sent
+   before the reset never arrives.
 
 Test plan
 ---------
@@ -346,8 +362,8 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog fails a run 
 ======================  ================================================================================
 run                     purpose
 ======================  ================================================================================
-``workload``            spread hits on warm caches; prints ``FIGURE spread_hits_per_kcycle``; power run
-``gathered``            hits to one bank; prints ``FIGURE gathered_hits_per_kcycle``
+``workload``            spread hits on warm caches, prints ``FIGURE spread_hits_per_kcycle``, power run
+``gathered``            hits to one bank, prints ``FIGURE gathered_hits_per_kcycle``
 ``misses``              miss storms, merges, out-of-order fills, MSHR and miss-queue exhaustion, fills
                         passing missing hits
 ``config``              base changes and invalidates between hits and misses in flight, a lane-1 hit
@@ -356,11 +372,15 @@ run                     purpose
                         the first cycle after reset
 ``backpressure``        result port held off, finish FIFOs and slots full
 ``taper``               zero radius at a hair tip and other bypass cases of the normal
+``special``             hits that meet the fill of their line in the lookup pipeline, a full hit queue
+                        with hits for the other bank of the row passing, and control points, rays and
+                        parameters of every binary32 class and near rounding ties
 ``random``, seeds 1, 2  random mixes of all of the above
 ======================  ================================================================================
 
-The L1 model of the testbench follows the reset rule above and checks that no request and no credit
-pulse arrives while the port enable is low, and that exactly ``FILL_CREDITS`` pulses follow a reset.
+The L1 model of the testbench follows the reset rule above. The testbench checks that the ports
+stay closed as described under Reset, and that the L1 never holds more than ``FILL_CREDITS`` credits
+and holds exactly ``FILL_CREDITS`` at the end of a run.
 With the fixed line content an invalidate changes no result, so the ``config`` run checks an
 invalidate by its requests: a hit after an invalidate on a line that was valid must send a new
 request. A separate latency testbench probes inside the design and measures the three fixed
