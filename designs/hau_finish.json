@@ -73,6 +73,7 @@
       "+test=reset",
       "+test=backpressure",
       "+test=taper",
+      "+test=special",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -404,6 +404,148 @@ def taper():
     return run
 
 
+# SPECIAL VALUES
+# Words of every binary32 class and values next to rounding ties, for rays and the parameter.
+EXTREME_WORDS = (0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x00800000, 0x80800000,
+                 0x00FFFFFF, 0x7F7FFFFF, 0xFF7FFFFF, 0x7F000000, 0x7F800000, 0xFF800000,
+                 0x7FC00000, 0xFFC00001, 0x7FA00001, 0x3F800000, 0xBF800000, 0x3F7FFFFF,
+                 0x3F800001, 0x33800000, 0x4B800000, 0x4B800001, 0x0D000000, 0x72000000)
+EXTREME_U = SPECIAL_U + (0x5F800000, 0x20000000, 0x3F000000, 0x00800000, 0x007FFFFF,
+                         0xBF800000, 0x3F800001, 0xFF800000, 0x3E800000)
+INFINITY = fp.POSITIVE_INFINITY
+NEGATIVE_INFINITY = fp.POSITIVE_INFINITY | fp.SIGN_BIT
+
+
+def columns(xs, ys, zs, rs):
+    return list(zip(xs, ys, zs, rs))
+
+
+def special_segments():
+    """Segment lines whose control points hold special and extreme words."""
+    path_x = tuple(f32(c) for c in (0.0, 0.1, 0.2, 0.3))
+    path_y = tuple(f32(c) for c in (0.0, 0.02, 0.03, 0.03))
+    path_z = tuple(f32(c) for c in (0.0, 0.0, 0.01, 0.02))
+    radius = tuple(f32(r) for r in (0.004, 0.003, 0.002, 0.001))
+    lines = []
+
+    # radii of every class on an ordinary path
+    for radii in ((0, 0, 0, 0),
+                  (fp.SIGN_BIT,) * 4,
+                  (0, fp.SIGN_BIT, 0, fp.SIGN_BIT),
+                  tuple(f32(-r) for r in (0.004, 0.003, 0.002, 0.001)),
+                  (INFINITY,) * 4,
+                  (radius[0], NEGATIVE_INFINITY, radius[2], radius[3]),
+                  (radius[0], radius[1], fp.CANONICAL_NAN, radius[3]),
+                  (0x00000400, 0x00000300, 0x80000200, 0x00000100),
+                  (0x7F400000,) * 4,
+                  (0x7E800000, 0x7E800000, 0x7E900000, 0x7E900000),
+                  (0x7E7FFF80,) * 4,
+                  (0x7F7FFFFF, 0xFF7FFFFF, 0x7F7FFFFF, 0xFF7FFFFF),
+                  (0x00800000, 0x00800001, 0x00800003, 0x00800002),
+                  (0x3F800000, 0x3F800001, 0x3F800002, 0x3F800003),
+                  (0xBF800001, 0x3FC00000, 0xBF800001, 0x3FC00000),
+                  (0x3FC00000, 0xBF800001, 0x3FC00000, 0xBF800001)):
+        lines.append(columns(path_x, path_y, path_z, radii))
+
+    # coordinates that put hit points on ties, carries and alignments of the normal
+    lines.append(columns((0xBF800000,) * 4, path_y, path_z, radius))
+    lines.append(columns((0x7F000000,) * 4, path_y, path_z, radius))
+    lines.append(columns((0xB3000001,) * 4, path_y, path_z, radius))
+
+    # coordinates of every class
+    lines.append(columns((INFINITY, path_x[1], path_x[2], path_x[3]), (NEGATIVE_INFINITY,) * 4,
+                         (path_z[0], path_z[1], 0x7FA00001, path_z[3]), radius))
+    lines.append(columns((0x7F7FFFFF, 0xFF7FFFFF, 0x7F7FFFFF, 0xFF7FFFFF), (0x7F000000,) * 4,
+                         (0xFF7FFFFF, 0xFF7FFFFF, 0x7F7FFFFF, 0x7F7FFFFF), radius))
+    lines.append(columns((0x3F800000, 0x3F800001, 0x3F800002, 0x3F7FFFFF),
+                         (0xBF800000, 0xBF7FFFFF, 0xBF800001, 0xBF800000),
+                         (0x4B800000, 0x4B800001, 0x4B800002, 0x4B800003), radius))
+    lines.append(columns((0x3F800000, 0x30800000, 0x4E800000, 0xAB800000),
+                         (0x71800000, 0x8D800000, 0x0E000000, 0xF1000000),
+                         (0x00800000, 0x80800001, 0x01000000, 0x81000001), radius))
+    lines.append(columns((0, fp.SIGN_BIT, 0, fp.SIGN_BIT), (fp.SIGN_BIT,) * 4,
+                         (0, fp.SIGN_BIT, 0x00000001, 0x80000001), radius))
+    lines.append(columns((0x00000001, 0x807FFFFF, 0x00400000, 0x80000010), path_y,
+                         (0x007FFFFF, 0x00000000, 0x807FFFFF, 0x80000000), radius))
+    return lines
+
+
+def special():
+    run = Run("special", 108)
+    warm = {bank: run.segment_set(bank, 4) for bank in range(4)}
+    strands = run.strand_set(8)
+
+    def filler(bank):
+        run.hit(run.rng.choice(warm[bank]), run.rng.choice(strands))
+
+    for position in range(32):
+        bank = BANK_ORDER[position % 4]
+        run.hit(warm[bank][position // 8], strands[position % 8])
+    run.warmup = len(run.records)
+
+    # FILL CAPTURE IN L1
+    # A hit misses a line, and after a spacing of hits on the other row three more hits on the
+    # same line follow back to back. Over the range of spacings some of them read the arrays in
+    # the cycle before the fill is written and must take the fill data instead.
+    south = 2
+    for trial in range(128):
+        bank = trial % 2
+        attribute_trial = (trial // 2) % 2 == 0
+        strand = run.fresh_strand() if attribute_trial else run.rng.choice(strands)
+        segment = run.rng.choice(warm[bank]) if attribute_trial else run.fresh_segment(bank)
+        run.hit(segment, strand, attr_sel=trial % 16)
+        for _ in range(3 + (trial // 4) % 3):
+            filler(south)
+            south ^= 1
+        for follower in range(3):
+            if attribute_trial:
+                segment = run.rng.choice(warm[bank])
+            else:
+                strand = run.rng.choice(strands)
+            run.hit(segment, strand, attr_sel=(trial * 5 + 3 * follower + 1) % 16)
+        for _ in range(8):
+            filler(south)
+            south ^= 1
+
+    # FULL HIT QUEUE
+    # Bank 0 stops on four misses with eight more hits behind them, while hits for bank 1 pass on
+    # the same row bus. The lead-in shifts the queue pointers, so the queue is full at a
+    # different head entry each time.
+    for lead_in in range(8):
+        for _ in range(lead_in):
+            filler(0)
+        for _ in range(24):
+            filler(run.rng.choice((2, 3)))
+        cold = [run.fresh_segment(0) for _ in range(4)]
+        for position in range(12):
+            run.hit(cold[position % 4], run.rng.choice(strands))
+        for _ in range(16):
+            filler(1)
+
+    # SPECIAL AND EXTREME WORDS
+    lines = special_segments()
+    for number, points in enumerate(lines):
+        for bank in BANK_ORDER:
+            segment = seg_id(bank, 0x80 + number, 0x3A5 + number)
+            run.override(model.KIND_SEGMENT, segment, model.points_line(points))
+            for u in (0x3F800000, 0x00000000, 0x3F000000, 0x5F800000, 0x3E800000):
+                run.hit(segment, run.rng.choice(strands), u=u)
+
+            # hit points whose x meets the curve point in a tie, a rounding carry or an exact zero
+            for origin_x in (0x33800000, 0x3F7FFFFF, 0x7F000000, 0xB3800000):
+                t = f32(run.rng.uniform(0.5, 4.0))
+                ray = (t, (origin_x, f32(0.02), f32(0.01)), (0x00000000, f32(0.6), f32(0.8)))
+                run.hit(segment, run.rng.choice(strands), u=run.rng.choice(EXTREME_U), ray=ray)
+
+            for _ in range(2):
+                t = run.rng.choice(EXTREME_WORDS)
+                origin = tuple(run.rng.choice(EXTREME_WORDS) for _ in range(3))
+                direction = tuple(run.rng.choice(EXTREME_WORDS) for _ in range(3))
+                run.hit(segment, run.rng.choice(strands), u=run.rng.choice(EXTREME_U),
+                        ray=(t, origin, direction))
+    return run
+
+
 # RANDOM
 def random_run(name, seed):
     run = Run(name, seed)
@@ -423,7 +565,7 @@ def random_run(name, seed):
     return run
 
 
-RUNS = (workload, gathered, misses, config, reset, backpressure, taper,
+RUNS = (workload, gathered, misses, config, reset, backpressure, taper, special,
         lambda: random_run("random_1", 1), lambda: random_run("random_2", 2))
 
 

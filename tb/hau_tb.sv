@@ -234,6 +234,16 @@ module hau_tb;
         pair_percent = 50;
         res_ready_percent = 80;
       end
+      // The fill delay is kept narrow so that the fill capture trials of this run meet their
+      // fills in the lookup pipeline.
+      "special": begin
+        gap_percent = 5;
+        pair_percent = 80;
+        lone_lane1_percent = 5;
+        fill_delay_min = 8;
+        fill_delay_max = 10;
+        res_ready_percent = 95;
+      end
       "random": begin
         run_name = $sformatf("random_%0d", seed);
         gap_percent = pick(0, 40, 1);
