@@ -44,6 +44,15 @@ module hau_bank
   // Chains are stitched in layout.
   assign scan_out = '0;
 
+  // BANK IDENTITY
+  // bank_id is a tie at the top but is timed as a partition input, so it is registered at the
+  // pin and only the register is used inside.
+  logic [1:0] bank_id_q;
+
+  always_ff @(posedge clk) begin
+    bank_id_q <= bank_id;
+  end
+
   // FEEDTHROUGH STATIONS
   logic [FILLBUS_W-1:0] fill_station;
 
@@ -71,6 +80,8 @@ module hau_bank
     .bus_out (res_e_fwd_out)
   );
 
+  // The fill bus is registered twice from the same input: this copy feeds the arrays near the
+  // north edge, the south copy only the fill_s_out pins on the far edge.
   hau_bank_station #(.WIDTH(FILLBUS_W)) u_fill_station (
     .clk     (clk),
     .rst_n   (reset_n),
@@ -79,7 +90,13 @@ module hau_bank
     .bus_out (fill_station)
   );
 
-  assign fill_s_out = fill_station;
+  hau_bank_station #(.WIDTH(FILLBUS_W)) u_fill_south_station (
+    .clk     (clk),
+    .rst_n   (reset_n),
+    .scan_en (scan_en),
+    .bus_in  (fill_n_in),
+    .bus_out (fill_s_out)
+  );
 
   hau_bank_station #(.WIDTH(REQBUS_W)) u_request_station (
     .clk     (clk),
@@ -109,7 +126,7 @@ module hau_bank
     if (!reset_n) begin
       fill_own_q <= 1'b0;
     end else begin
-      fill_own_q <= fill_n_in[0] && fill_n_in[5:4] == bank_id;
+      fill_own_q <= fill_n_in[0] && fill_n_in[5:4] == bank_id_q;
     end
   end
 
@@ -146,7 +163,7 @@ module hau_bank
     .clk          (clk),
     .rst_n        (reset_n),
     .scan_en      (scan_en),
-    .bank_column  (bank_id[0]),
+    .bank_column  (bank_id_q[0]),
     .hit_in       (hit_w_in),
     .pop          (queue_pop),
     .head         (queue_head),
@@ -306,7 +323,7 @@ module hau_bank
     .clk                        (clk),
     .rst_n                      (reset_n),
     .scan_en                    (scan_en),
-    .bank_id                    (bank_id),
+    .bank_id                    (bank_id_q),
     .fill_own                   (fill_own_q),
     .fill_kind                  (fill_kind),
     .fill_mshr                  (fill_mshr),
@@ -360,7 +377,7 @@ module hau_bank
     .clk                  (clk),
     .rst_n                (reset_n),
     .scan_en              (scan_en),
-    .bank_id              (bank_id),
+    .bank_id              (bank_id_q),
     .segment_base_write   (segment_base_write),
     .attribute_base_write (attribute_base_write),
     .base                 (config_base),
@@ -443,6 +460,7 @@ module hau_bank
   hau_evaluator #(.LERP_LANES(LERP_LANES)) u_evaluator (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .start_ready  (start_ready),
     .start_valid  (start_valid),
     .start_points (start_points),

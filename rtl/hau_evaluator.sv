@@ -6,6 +6,7 @@ module hau_evaluator
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   output logic         start_ready,
   input  logic         start_valid,
   input  logic [511:0] start_points,
@@ -106,7 +107,7 @@ module hau_evaluator
   localparam int DONE_AGE = (LATENCY - 1) / PERIOD;
   localparam logic [4:0] DONE_PHASE = 5'(LATENCY % PERIOD);
 
-  // A table that breaks the lane latency or the latency in the package stops elaboration.
+  // SCHEDULE CHECK
   function automatic int schedule_latency();
     int latest;
     latest = 0;
@@ -118,8 +119,10 @@ module hau_evaluator
     return latest + R_LATENCY + 1;
   endfunction
 
+  // A table that breaks the lane latency or the latency in the package stops elaboration. The
+  // branch instantiates a module that does not exist, because the RTL may hold no system task.
   if (R_LATENCY != 10 || schedule_latency() != LATENCY) begin : g_schedule_mismatch
-    $fatal(1, "evaluator schedule does not fit the lane latency or EVAL_LATENCY");
+    hau_evaluator_schedule_does_not_fit u_schedule_check ();
   end
 
   function automatic logic [4:0] phase_of(int offset);
@@ -193,16 +196,14 @@ module hau_evaluator
   end
 
   // CONTROL POINTS
-  // Held for one period from the start edge. The evaluator has no scan enable, so the test
-  // input of this gate and of the lane gate is tied low here and joined to scan_en with the
-  // scan chains.
+  // Held for one period from the start edge.
   logic         points_clk;
   logic [511:0] points_q;
 
   hau_clock_gate u_points_gate (
     .clk        (clk),
     .enable     (start_valid),
-    .test_enable(1'b0),
+    .test_enable(scan_en),
     .gclk       (points_clk)
   );
 
@@ -253,7 +254,7 @@ module hau_evaluator
   hau_clock_gate u_lane_gate (
     .clk        (clk),
     .enable     (active),
-    .test_enable(1'b0),
+    .test_enable(scan_en),
     .gclk       (lane_clk)
   );
 

@@ -33,6 +33,7 @@ module hau_top
   logic partition_rst_n;
   logic logic_rst_n;
   logic port_en;
+  logic port_en_next;
 
   logic                oldest_valid;
   logic                oldest_kind;
@@ -94,14 +95,15 @@ module hau_top
     .rst_n           (rst_n),
     .partition_rst_n (partition_rst_n),
     .logic_rst_n     (logic_rst_n),
-    .port_en         (port_en)
+    .port_en         (port_en),
+    .port_en_next    (port_en_next)
   );
 
   // INTAKE
   hau_top_intake u_intake (
     .clk          (clk),
     .rst_n        (logic_rst_n),
-    .port_en      (port_en),
+    .port_en_next (port_en_next),
     .lane0_valid  (intake0_valid),
     .lane0_ready  (intake0_ready),
     .lane0_data   (intake0_data),
@@ -144,14 +146,15 @@ module hau_top
 
   // FILL PORT
   hau_top_fill u_fill (
-    .clk         (clk),
-    .rst_n       (logic_rst_n),
-    .port_en     (port_en),
-    .fill_valid  (fill_valid),
-    .fill_id     (fill_id),
-    .fill_data   (fill_data),
-    .fill_credit (fill_credit),
-    .fill_bus    (fill_bus)
+    .clk          (clk),
+    .rst_n        (logic_rst_n),
+    .port_en      (port_en),
+    .port_en_next (port_en_next),
+    .fill_valid   (fill_valid),
+    .fill_id      (fill_id),
+    .fill_data    (fill_data),
+    .fill_credit  (fill_credit),
+    .fill_bus     (fill_bus)
   );
 
   // REQUEST PORT
@@ -159,6 +162,7 @@ module hau_top
     .clk           (clk),
     .rst_n         (logic_rst_n),
     .port_en       (port_en),
+    .port_en_next  (port_en_next),
     .bank0_request (req_bank0),
     .bank1_request (req_bank1),
     .bank2_request (req_bank2),

@@ -5,6 +5,7 @@ module hau_top_fill
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   port_en,
+  input  logic                   port_en_next,  // port_en one edge ahead
   input  logic                   fill_valid,
   input  logic [FILL_ID_W-1:0]   fill_id,
   input  logic [FILL_DATA_W-1:0] fill_data,
@@ -42,7 +43,8 @@ module hau_top_fill
 
   // CREDITS
   // The initial grant and the return of a registered fill can fall in the same cycle,
-  // so pulses are counted as owed and sent one per cycle.
+  // so pulses are counted as owed and sent one per cycle. A pulse sent while port_en is
+  // low is counted as sent but does not reach the pin.
   assign pending = owed + OWED_W'(valid_q);
   assign pulse_d = pending != '0;
 
@@ -52,11 +54,11 @@ module hau_top_fill
       pulse_q <= 1'b0;
     end else begin
       owed <= pending - OWED_W'(pulse_d);
-      pulse_q <= pulse_d;
+      pulse_q <= pulse_d && port_en_next;
     end
   end
 
-  assign fill_credit = pulse_q & port_en;
+  assign fill_credit = pulse_q;
 
   // CHECKS
   property owed_bounded;

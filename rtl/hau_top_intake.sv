@@ -4,7 +4,7 @@ module hau_top_intake
 (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                port_en,
+  input  logic                port_en_next,    // port_en one edge ahead
   input  logic                lane0_valid,
   output logic                lane0_ready,
   input  logic [INTAKE_W-1:0] lane0_data,
@@ -37,14 +37,15 @@ module hau_top_intake
   logic [2:0]          occupancy;
   logic [2:0]          occupancy_next;
   logic                ready_q;
+  logic                port_ready_q;
   logic                accept0;
   logic                accept1;
   logic [1:0]          write_count;
   logic [1:0]          second_index;
 
   // HANDSHAKE
-  assign lane0_ready = ready_q & port_en;
-  assign lane1_ready = ready_q & port_en;
+  assign lane0_ready = port_ready_q;
+  assign lane1_ready = port_ready_q;
   assign accept0 = lane0_valid & lane0_ready;
   assign accept1 = lane1_valid & lane1_ready;
   assign write_count = {1'b0, accept0} + {1'b0, accept1};
@@ -96,17 +97,21 @@ module hau_top_intake
   // POINTERS AND READY
   assign occupancy_next = occupancy + 3'(write_count) - 3'(pop_count);
 
+  // ready_q enables the entry writes. port_ready_q is the same bit ANDed with port_en and
+  // drives only the ports and the accept, so the pins come straight from a register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
       occupancy <= '0;
       ready_q <= 1'b0;
+      port_ready_q <= 1'b0;
     end else begin
       head <= head + pop_count;
       tail <= tail + write_count;
       occupancy <= occupancy_next;
       ready_q <= occupancy_next <= 3'(DEPTH - 2);
+      port_ready_q <= (occupancy_next <= 3'(DEPTH - 2)) && port_en_next;
     end
   end
 

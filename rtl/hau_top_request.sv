@@ -5,6 +5,7 @@ module hau_top_request
   input  logic                clk,
   input  logic                rst_n,
   input  logic                port_en,
+  input  logic                port_en_next,     // port_en one edge ahead
   // request buses, {req_data, valid}
   input  logic [REQBUS_W-1:0] bank0_request,
   input  logic [REQBUS_W-1:0] bank1_request,
@@ -27,6 +28,7 @@ module hau_top_request
   logic                push;
   logic [REQ_W-1:0]    push_data;
   logic                main_valid_q;
+  logic                port_valid_q;
   logic [REQ_W-1:0]    main_data_q;
   logic                skid_valid_q;
   logic [REQ_W-1:0]    skid_data_q;
@@ -93,7 +95,9 @@ module hau_top_request
   assign credit_pulse = credit_pulse_q;
 
   // PORT REGISTER WITH SKID
-  assign req_valid = main_valid_q & port_en;
+  // port_valid_q is main_valid_q ANDed with port_en, so req_valid comes straight from a
+  // register.
+  assign req_valid = port_valid_q;
   assign main_take = !main_valid_q || (port_en && req_ready);
 
   always_ff @(posedge clk) begin
@@ -105,6 +109,16 @@ module hau_top_request
       skid_valid_q <= 1'b0;
     end else if (push) begin
       skid_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid_q <= 1'b0;
+    end else if (main_take) begin
+      port_valid_q <= (skid_valid_q || push) && port_en_next;
+    end else begin
+      port_valid_q <= main_valid_q && port_en_next;
     end
   end
 

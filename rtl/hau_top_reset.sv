@@ -6,7 +6,8 @@ module hau_top_reset
   input  logic rst_n,              // pin, asynchronous
   output logic partition_rst_n,    // stage 2, to every partition
   output logic logic_rst_n,        // stage 4, the top's own registers
-  output logic port_en             // low while any level is in reset
+  output logic port_en,            // low while any level is in reset
+  output logic port_en_next        // D of port_en, for port registers that fold it in
 );
 
   localparam int STRETCH_W = $clog2(RESET_STRETCH + 1);
@@ -48,8 +49,10 @@ module hau_top_reset
   // PORT ENABLE
   // A reset pulse shorter than the pipeline leaves stage 4 high for a few edges after the
   // synchronizer has released, so the stretch and every stage are checked as well.
+  assign port_en_next = sync_rst_n & stretch_done & (&reset_stage);
+
   always_ff @(posedge clk) begin
-    port_en_q <= sync_rst_n & stretch_done & (&reset_stage);
+    port_en_q <= port_en_next;
   end
 
   assign port_en = port_en_q;

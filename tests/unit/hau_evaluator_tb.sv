@@ -56,6 +56,7 @@ module hau_evaluator_tb;
   hau_evaluator #(.LERP_LANES(LERP_LANES)) u_evaluator (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .start_ready (start_ready),
     .start_valid (start_valid),
     .start_points(start_points),
