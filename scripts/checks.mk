@@ -1,0 +1,302 @@
+include tools/checks.mk
+
+CHECKS := $(B)/checks
+CHECK_LEVEL_STAGES ?= final route cts place
+CHECK_CHECKS := flat-timing clock-tree cell-mix four-state scan-shift latency
+
+.PHONY: checks checks-faults $(addprefix check-,$(CHECK_CHECKS)) $(addsuffix -fault,$(addprefix check-,$(CHECK_CHECKS)))
+
+# LEVEL DATABASES
+# Each check reads the latest stage that a level has reached and never runs the flow itself. A
+# stamp holds the hash of what a check reads, so its outputs are remade when that content changes.
+check_db = $(or $(firstword $(foreach stage,$(CHECK_LEVEL_STAGES),$(wildcard $(B)/$(1)/$(stage).odb))),$(B)/$(1)/place.odb)
+check_env = FLOW_BUILD=$(B)/$(1) FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_PARTITIONS="$(if $(filter hau_top,$(1)),$(PARTITIONS))"
+
+# $(call check_stamp,STAMP,FILES)
+define check_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new || { rm -f $$@.new; echo "FAIL missing $(2)"; false; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_stamp,$(CHECKS)/stamps/$(level).db.sha,$(call check_db,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call check_stamp,$(CHECKS)/stamps/$(level).synth.sha,$(B)/$(level)/synth/synth.v)))
+CHECK_DB_STAMPS := $(foreach level,$(LEVELS),$(CHECKS)/stamps/$(level).db.sha)
+
+# $(call check_report,REPORT,LOG,COMMAND): runs COMMAND and prints its report; a run that
+# leaves no report fails, whatever its status
+define check_report
+rm -f $(1); $(3); status=$$?; \
+if [ -s $(1) ]; then grep -E '^(FAIL|pass)' $(1); else echo "FAIL no report from $(notdir $(1)), see $(2)"; status=1; fi; \
+[ $$status -eq 0 ]
+endef
+
+# LEVEL VIEWS
+# Netlist and parasitics of each level, for flat timing and the scan shift.
+define check_views_level
+$(CHECKS)/views/$(1).v $(CHECKS)/views/$(1).spef $(CHECKS)/views/$(1).source &: $(CHECKS)/stamps/$(1).db.sha scripts/level_views.tcl
+	@mkdir -p $(CHECKS)/views
+	@$(call check_env,$(1)) CHECK_DB=$(call check_db,$(1)) CHECK_OUT=$(CHECKS)/views/$(1) \
+	  $(call run_check_script,scripts/level_views.tcl,$(CHECKS)/views/$(1).log) \
+	  || { grep -E 'ERROR|Error' $(CHECKS)/views/$(1).log | tail -3; false; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_views_level,$(level))))
+CHECK_VIEWS := $(foreach level,$(LEVELS),$(addprefix $(CHECKS)/views/$(level),.v .spef .source))
+
+# FLAT TIMING
+# Every level's netlist and parasitics under the top's constraints, in both modes at SS and FF.
+flat_env = CHECK_VIEWS=$(1) FLOW_BUILD=$(CHECKS)/flat FLOW_LEVEL=hau_top FLOW_THREADS=$(THREADS) FLOW_PARTITIONS=
+
+check-flat-timing: $(CHECK_VIEWS)
+	@mkdir -p $(CHECKS)/flat
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    run=$(CHECKS)/flat/$${mode}_$$corner; \
+	    $(call check_report,$$run.txt,$$run.log,$(call flat_env,$(CHECKS)/views) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      CHECK_REPORT=$$run.txt $(call run_check_script,scripts/flat_timing.tcl,$$run.log)) || failed=1; \
+	  done; \
+	done; \
+	head -3 $(CHECKS)/flat/func_SS.txt > $(CHECKS)/flat_timing.txt; \
+	cat $(CHECKS)/flat/*_??.txt | grep -E '^(FAIL|pass)' >> $(CHECKS)/flat_timing.txt; \
+	test $$failed = 0
+
+# The finish partition's wires are made twenty times heavier, so setup at FF, which has
+# margin, must fail.
+check-flat-timing-fault: $(CHECK_VIEWS)
+	@rm -rf $(CHECKS)/fault/flat; mkdir -p $(CHECKS)/fault/flat/views
+	@for file in $(CHECK_VIEWS); do ln -s $(abspath $$file) $(CHECKS)/fault/flat/views/; done
+	@rm $(CHECKS)/fault/flat/views/hau_finish.spef
+	@awk '/^\*CAP/ { heavy = 1; print; next } /^\*(RES|END)/ { heavy = 0 } \
+	  heavy && NF >= 3 { $$NF = $$NF * 20 } { print }' $(CHECKS)/views/hau_finish.spef > $(CHECKS)/fault/flat/views/hau_finish.spef
+	@if $(call flat_env,$(CHECKS)/fault/flat/views) CHECK_MODE=func CHECK_CORNER=FF CHECK_REPORT=$(CHECKS)/fault/flat/func_FF.txt \
+	    $(call run_check_script,scripts/flat_timing.tcl,$(CHECKS)/fault/flat/func_FF.log); then \
+	  echo "check-flat-timing-fault: the heavy wires passed"; false; \
+	elif grep -q '^FAIL func FF setup' $(CHECKS)/fault/flat/func_FF.txt; then \
+	  echo "check-flat-timing-fault: caught, $$(grep '^FAIL func FF setup' $(CHECKS)/fault/flat/func_FF.txt)"; \
+	else \
+	  echo "check-flat-timing-fault: failed without the setup finding, see $(CHECKS)/fault/flat/func_FF.log"; false; \
+	fi
+
+# CLOCK TREE
+check-clock-tree: $(CHECK_VIEWS)
+	@mkdir -p $(CHECKS)/clock
+	@failed=0; \
+	for corner in SS FF; do \
+	  run=$(CHECKS)/clock/$$corner; \
+	  $(call check_report,$$run.txt,$$run.log,$(call flat_env,$(CHECKS)/views) CHECK_MODE=func CHECK_CORNER=$$corner \
+	    CHECK_REPORT=$$run.txt $(call run_check_script,scripts/clock_tree.tcl,$$run.log)) || failed=1; \
+	done; \
+	cat $(CHECKS)/clock/SS.txt $(CHECKS)/clock/FF.txt > $(CHECKS)/clock_tree.txt; \
+	test $$failed = 0
+
+# The first scan flop of the bank netlist loses its clock, so every copy of the bank adds one
+# sink without a clock to those of the unchanged design.
+check-clock-tree-fault: $(CHECK_VIEWS)
+	@rm -rf $(CHECKS)/fault/clock; mkdir -p $(CHECKS)/fault/clock/views
+	@for file in $(CHECK_VIEWS); do ln -s $(abspath $$file) $(CHECKS)/fault/clock/views/; done
+	@rm $(CHECKS)/fault/clock/views/hau_bank.v
+	@sed "0,/^\( SDFH[^(]*\)(\.CLK([^)]*),/s//\1(.CLK(1'b0),/" $(CHECKS)/views/hau_bank.v > $(CHECKS)/fault/clock/views/hau_bank.v
+	@! cmp -s $(CHECKS)/views/hau_bank.v $(CHECKS)/fault/clock/views/hau_bank.v || { echo "check-clock-tree-fault: nothing planted"; false; }
+	@for run in "views baseline" "fault/clock/views fault"; do \
+	  set -- $$run; \
+	  $(call flat_env,$(CHECKS)/$$1) CHECK_MODE=func CHECK_CORNER=SS CHECK_REPORT=$(CHECKS)/fault/clock/$$2.txt \
+	    $(call run_check_script,scripts/clock_tree.tcl,$(CHECKS)/fault/clock/$$2.log); \
+	done; \
+	count() { sed -n 's/^FAIL SS \([0-9]*\) sinks without a clock.*/\1/p' $$1 | grep . || echo 0; }; \
+	before=$$(count $(CHECKS)/fault/clock/baseline.txt); after=$$(count $(CHECKS)/fault/clock/fault.txt); \
+	if [ $$after -eq $$((before + 4)) ]; then \
+	  echo "check-clock-tree-fault: caught, sinks without a clock went from $$before to $$after"; \
+	else \
+	  echo "check-clock-tree-fault: sinks without a clock went from $$before to $$after, not by the four planted"; false; \
+	fi
+
+# CELL MIX
+# Hold-buffer area, SLVT share and utilization, level by level.
+check-cell-mix: $(CHECK_DB_STAMPS)
+	@mkdir -p $(CHECKS)/cells
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  case $$level in \
+	    hau_bank) db=$(call check_db,hau_bank); partitions= ;; \
+	    hau_finish) db=$(call check_db,hau_finish); partitions= ;; \
+	    hau_top) db=$(call check_db,hau_top); partitions="$(PARTITIONS)" ;; \
+	  esac; \
+	  run=$(CHECKS)/cells/$$level; \
+	  $(call check_report,$$run.txt,$$run.log,FLOW_BUILD=$(B)/$$level FLOW_LEVEL=$$level FLOW_THREADS=$(THREADS) \
+	    FLOW_PARTITIONS="$$partitions" CHECK_DB=$$db CHECK_REPORT=$$run.txt \
+	    $(call run_check_script,scripts/cell_mix.tcl,$$run.log)) || failed=1; \
+	done; \
+	cat $(foreach level,$(LEVELS),$(CHECKS)/cells/$(level).txt) > $(CHECKS)/cell_mix.txt; \
+	test $$failed = 0
+
+# Every LVT cell of the bank's DEF becomes its SLVT twin.
+check-cell-mix-fault: $(CHECKS)/stamps/hau_bank.db.sha
+	@rm -rf $(CHECKS)/fault/cells; mkdir -p $(CHECKS)/fault/cells
+	@sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(basename $(call check_db,hau_bank)).def > $(CHECKS)/fault/cells/hau_bank.def
+	@if $(call check_env,hau_bank) CHECK_DB=$(CHECKS)/fault/cells/hau_bank.def CHECK_REPORT=$(CHECKS)/fault/cells/hau_bank.txt \
+	    $(call run_check_script,scripts/cell_mix.tcl,$(CHECKS)/fault/cells/hau_bank.log); then \
+	  echo "check-cell-mix-fault: the SLVT bank passed"; false; \
+	elif grep -q '^FAIL hau_bank SLVT' $(CHECKS)/fault/cells/hau_bank.txt; then \
+	  echo "check-cell-mix-fault: caught, $$(grep '^FAIL hau_bank SLVT' $(CHECKS)/fault/cells/hau_bank.txt)"; \
+	else \
+	  echo "check-cell-mix-fault: failed without the SLVT finding, see $(CHECKS)/fault/cells/hau_bank.log"; false; \
+	fi
+
+# CELL MODELS
+# The kit ships its cell models with the RVT suffix only; the netlists use LVT and SLVT cells.
+CHECK_CELL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
+define check_cell_model
+$(CHECKS)/cells/models/$(1)_$(2).v: $(KIT)/verilog/stdcell/$(if $(filter empty,$(1)),empty.v,asap7sc7p5t_$(1).v)
+	@mkdir -p $$(@D)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$(2)/g' $$< > $$@
+CHECK_CELL_MODELS += $(CHECKS)/cells/models/$(1)_$(2).v
+endef
+CHECK_CELL_MODELS :=
+$(foreach flavour,L SL,$(foreach group,$(CHECK_CELL_GROUPS) empty,$(eval $(call check_cell_model,$(group),$(flavour)))))
+
+# FOUR-STATE RESET
+# The top's RTL, then the synthesized netlists of all levels, from X through reset with the ports
+# idle; every control output must be known from the release on.
+CHECK_MODEL_FILES = $(sort $(wildcard rtl/models/*.sv))
+CHECK_SYNTH_NETLISTS = $(foreach level,$(LEVELS),$(B)/$(level)/synth/synth.v)
+CHECK_SYNTH_STAMPS = $(foreach level,$(LEVELS),$(CHECKS)/stamps/$(level).synth.sha)
+
+$(CHECKS)/four_state/rtl.f: $(RTL_FILES) $(CHECK_MODEL_FILES) $(CHECK_CELL_MODELS) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) $(CHECK_MODEL_FILES) $(CHECKS)/cells/models/SEQ_RVT_TT_220101_L.v scripts/reset_tb.sv > $@
+
+$(CHECKS)/four_state/netlist.f: $(CHECK_SYNTH_STAMPS) $(CHECK_MODEL_FILES) $(CHECK_CELL_MODELS) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(CHECK_CELL_MODELS) $(CHECK_MODEL_FILES) $(CHECK_SYNTH_NETLISTS) rtl/hau_pkg.sv scripts/reset_tb.sv > $@
+
+check-four-state: $(CHECKS)/four_state/rtl.f $(CHECKS)/four_state/netlist.f
+	@for view in rtl netlist; do \
+	  options=; [ $$view = netlist ] && options="$(GATE_SIM_OPTIONS)"; \
+	  log=$(CHECKS)/four_state/$$view.log; \
+	  $(call run_four_state,$(CHECKS)/four_state/$$view.f,checks_reset_tb,$$log,$$options); status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^FOURSTATE PASS' $$log; then \
+	    echo "pass four-state $$view: $$(grep '^FOURSTATE' $$log)"; \
+	  else \
+	    echo "FAIL four-state $$view: $$(grep -E '^(FOURSTATE|UNKNOWN)' $$log | head -3) (see $$log)"; \
+	  fi; \
+	done | tee $(CHECKS)/four_state.txt; \
+	! grep -q '^FAIL' $(CHECKS)/four_state.txt
+
+# The reset of the top's fill credit counter is taken out of a copy of the RTL.
+check-four-state-fault: $(CHECKS)/four_state/rtl.f
+	@rm -rf $(CHECKS)/fault/four_state; mkdir -p $(CHECKS)/fault/four_state/rtl
+	@cp $(RTL_FILES) $(CHECKS)/fault/four_state/rtl/
+	@sed -i "0,/owed <= OWED_W'(FILL_CREDITS);/{//d}" $(CHECKS)/fault/four_state/rtl/hau_top_fill.sv
+	@! cmp -s rtl/hau_top_fill.sv $(CHECKS)/fault/four_state/rtl/hau_top_fill.sv || { echo "check-four-state-fault: nothing planted"; false; }
+	@sed 's#^rtl/hau#$(CHECKS)/fault/four_state/rtl/hau#' $(CHECKS)/four_state/rtl.f > $(CHECKS)/fault/four_state/rtl.f
+	@log=$(CHECKS)/fault/four_state/rtl.log; \
+	if $(call run_four_state,$(CHECKS)/fault/four_state/rtl.f,checks_reset_tb,$$log,); then \
+	  echo "check-four-state-fault: the unreset counter passed"; false; \
+	elif grep -q '^UNKNOWN.* fill_credit' $$log; then \
+	  echo "check-four-state-fault: caught, $$(grep -m1 '^UNKNOWN' $$log)"; \
+	else \
+	  echo "check-four-state-fault: failed without naming fill_credit, see $$log"; false; \
+	fi
+
+# SCAN SHIFT
+# Chains are traced in each level's database, partitions first, and the stitched top netlist
+# shifts a pattern through every chain of every level.
+define check_chains_level
+$(CHECKS)/scan/$(1).chains: $(CHECKS)/stamps/$(1).db.sha scripts/scan_trace.tcl $(if $(filter hau_top,$(1)),$(foreach partition,$(PARTITIONS),$(CHECKS)/scan/$(partition).chains))
+	@mkdir -p $(CHECKS)/scan
+	@$(call check_env,$(1)) CHECK_DB=$(call check_db,$(1)) CHECK_OUT=$$@.new \
+	  $(call run_check_script,scripts/scan_trace.tcl,$(CHECKS)/scan/$(1).trace.log); status=$$$$?; \
+	  grep -E '^(FAIL|$(1) scan chains)' $(CHECKS)/scan/$(1).trace.log; [ $$$$status -eq 0 ] && mv $$@.new $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_chains_level,$(level))))
+
+$(CHECKS)/scan/chains.svh: $(CHECKS)/scan/hau_top.chains
+	@{ echo '// Generated by scripts/checks.mk from the scan trace of the stitched databases.'; \
+	  awk '{ length_list = length_list sep $$2; inverted_list = inverted_list sep $$3; sep = ", " } \
+	    END { print "localparam int CHAIN_LENGTH [SCAN_CHAINS] = '"'"'{" length_list "};"; \
+	          print "localparam bit CHAIN_INVERTED [SCAN_CHAINS] = '"'"'{" inverted_list "};" }' $<; } > $@
+
+CHECK_SCAN_NETLISTS = $(foreach level,$(LEVELS),$(CHECKS)/views/$(level).v)
+$(CHECKS)/scan/netlist.f: $(CHECK_SCAN_NETLISTS) $(CHECK_MODEL_FILES) $(CHECK_CELL_MODELS) FORCE
+	@printf '%s\n' $(CHECK_CELL_MODELS) $(CHECK_MODEL_FILES) $(CHECK_SCAN_NETLISTS) rtl/hau_pkg.sv scripts/scan_tb.sv > $@
+
+check-scan-shift: $(CHECKS)/scan/netlist.f $(CHECKS)/scan/chains.svh
+	@log=$(CHECKS)/scan/shift.log; \
+	$(call run_four_state,$(CHECKS)/scan/netlist.f,checks_scan_tb,$$log,+incdir+$(CHECKS)/scan $(GATE_SIM_OPTIONS)); status=$$?; \
+	{ for level in $(LEVELS); do grep -E "^$$level scan chains" $(CHECKS)/scan/$$level.trace.log; done; \
+	  if [ $$status -eq 0 ] && grep -q '^SCAN PASS' $$log; then \
+	    echo "pass scan shift: $$(grep '^SCAN PASS' $$log)"; \
+	  else \
+	    echo "FAIL scan shift: $$(grep -E '^SCAN' $$log | tail -1) (see $$log)"; \
+	  fi; } | tee $(CHECKS)/scan_shift.txt; \
+	! grep -q '^FAIL' $(CHECKS)/scan_shift.txt
+
+# The scan input of the first stitched flop in a copy of the finish netlist is tied low. The cut
+# chain must fail where the unchanged netlist passes.
+check-scan-shift-fault: $(CHECKS)/scan/netlist.f $(CHECKS)/scan/chains.svh
+	@rm -rf $(CHECKS)/fault/scan; mkdir -p $(CHECKS)/fault/scan
+	@sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(CHECKS)/views/hau_finish.v > $(CHECKS)/fault/scan/hau_finish.v
+	@! cmp -s $(CHECKS)/views/hau_finish.v $(CHECKS)/fault/scan/hau_finish.v || { echo "check-scan-shift-fault: nothing planted"; false; }
+	@sed 's#^$(CHECKS)/views/hau_finish.v#$(CHECKS)/fault/scan/hau_finish.v#' $(CHECKS)/scan/netlist.f > $(CHECKS)/fault/scan/netlist.f
+	@for run in scan/netlist fault/scan/netlist; do \
+	  $(call run_four_state,$(CHECKS)/$$run.f,checks_scan_tb,$(CHECKS)/$$run.log,+incdir+$(CHECKS)/scan $(GATE_SIM_OPTIONS)); \
+	done; \
+	for run in scan/netlist fault/scan/netlist; do \
+	  sed -n 's/^SCAN chain \([0-9]*\) FAIL.*/\1/p' $(CHECKS)/$$run.log | sort > $(CHECKS)/$$run.failing; \
+	done; \
+	new=$$(comm -13 $(CHECKS)/scan/netlist.failing $(CHECKS)/fault/scan/netlist.failing | tr '\n' ' '); \
+	if [ -n "$$new" ]; then \
+	  echo "check-scan-shift-fault: caught, chains failing only with the cut: $$new"; \
+	else \
+	  echo "check-scan-shift-fault: the cut chain passed, see $(CHECKS)/fault/scan/netlist.log"; false; \
+	fi
+
+# LATENCY
+# The latency bench measures the three fixed latencies against the specification's limits.
+check-latency:
+	@mkdir -p $(CHECKS)
+	@$(MAKE) --no-print-directory latency > $(CHECKS)/latency.txt 2>&1; status=$$?; \
+	cat $(CHECKS)/latency.txt; \
+	if [ $$status -ne 0 ] || ! grep -q '^LATENCY PASS' $(CHECKS)/latency.txt; then echo "FAIL latency"; false; fi
+
+# A copy of the top delays the hit bus into u_bank1 by two more registers, so the intake to far
+# queue latency goes over its limit of 4.
+CHECK_LATENCY_FAULT := $(CHECKS)/fault/latency
+check-latency-fault: $(TB_CELLS)
+	@rm -rf $(CHECK_LATENCY_FAULT); mkdir -p $(CHECK_LATENCY_FAULT)/rtl
+	@cp $(TB_RTL) $(CHECK_LATENCY_FAULT)/rtl/
+	@sed -i -e 's/^\(  logic \[HITBUS_W-1:0\] hit_bank0_to_bank1;\)$$/\1\n  logic [1:0][HITBUS_W-1:0] hit_late;\n  always_ff @(posedge clk) hit_late <= {hit_late[0], hit_bank0_to_bank1};/' \
+	  -e 's/\(\.hit_w_in *\)(hit_bank0_to_bank1)/\1(hit_late[1])/' $(CHECK_LATENCY_FAULT)/rtl/hau_top.sv
+	@[ $$(diff rtl/hau_top.sv $(CHECK_LATENCY_FAULT)/rtl/hau_top.sv | grep -c '^>') -eq 3 ] || { echo "check-latency-fault: nothing planted"; false; }
+	@$(TB_VERILATOR) --top-module hau_latency_tb $(addprefix $(CHECK_LATENCY_FAULT)/rtl/,$(notdir $(TB_RTL))) $(TB_CELLS) \
+	  $(TB_COMMON) tb/hau_latency_tb.sv -Mdir $(CHECK_LATENCY_FAULT)/obj -o sim > $(CHECK_LATENCY_FAULT)/build.log 2>&1 \
+	  || { tail -5 $(CHECK_LATENCY_FAULT)/build.log; false; }
+	@log=$(CHECK_LATENCY_FAULT)/run.log; \
+	timeout 60 $(CHECK_LATENCY_FAULT)/obj/sim +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	if grep -q '^LATENCY PASS' $$log; then \
+	  echo "check-latency-fault: the slow hit bus passed"; false; \
+	elif grep -q '^LATENCY FAIL' $$log; then \
+	  echo "check-latency-fault: caught, $$(grep -m1 '^LATENCY' $$log)"; \
+	else \
+	  echo "check-latency-fault: no verdict, see $$log"; false; \
+	fi
+
+# ALL CHECKS
+# Every check runs even after one fails; the summary lists each one's verdict.
+checks:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/summary.txt; \
+	for check in $(CHECK_CHECKS); do \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$$check; then verdict=pass; else verdict=FAIL; fi; \
+	  echo "$$verdict $$check" >> $(CHECKS)/summary.txt; \
+	done; \
+	echo; cat $(CHECKS)/summary.txt; \
+	! grep -q '^FAIL' $(CHECKS)/summary.txt
+
+checks-faults:
+	@failed=0; \
+	for check in $(CHECK_CHECKS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$$check-fault || failed=1; \
+	done; \
+	test $$failed = 0
