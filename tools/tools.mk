@@ -63,3 +63,8 @@ printf '%s\n' \
 cd $$work; status=0; $(EQUIV_TOOL) --config job.yaml > run.txt 2>&1 || status=$$?; tail -3 run.txt; \
 if [ $$status -ne 0 ]; then echo "eqcheck $(1): exit $$status, not proved"; exit 1; fi; echo "eqcheck $(1): equivalent"
 endef
+
+# SIMULATION
+# Testbench, latency bench and unit checks are compiled by the simulator's Verilator-compatible
+# front end, with Verilator's options.
+SIM_VERILATE := poppy verilate
