@@ -1,20 +1,14 @@
 TB_BUILD     := build/tb
-TB_CELLS     := $(TB_BUILD)/cells/asap7sc7p5t_SEQ_LVT_TT_220101.v
-TB_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TB_CELLS     := tb/hau_tb_cells.sv
 TB_RTL       := rtl/hau_pkg.sv $(filter-out rtl/hau_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/models/*.sv))
 TB_COMMON   := tb/hau_tb_pkg.sv tb/hau_tb_intake.sv tb/hau_tb_l1.sv tb/hau_tb_result.sv
 TB_CASES     := $(wildcard tests/cases/*.hex)
 TB_PERIOD    := 0.68
 TB_RUNS      := test=workload test=gathered test=misses test=config test=reset test=backpressure \
                 test=taper test=special test=random,seed=1 test=random,seed=2
-TB_VERILATOR := verilator --binary --timing -Wno-fatal -j 4
+TB_VERILATOR := $(SIM_VERILATE) --binary --timing -Wno-fatal -j 4
 
 .PHONY: bench latency
-
-# The kit ships its cell models with the RVT suffix only; the RTL uses the LVT names.
-$(TB_CELLS): $(TB_KIT_CELLS)
-	mkdir -p $(dir $@)
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 
 $(TB_BUILD)/bench/sim: $(TB_RTL) $(TB_COMMON) tb/hau_tb.sv $(TB_CELLS)
 	$(TB_VERILATOR) --top-module hau_tb $(TB_RTL) $(TB_CELLS) $(TB_COMMON) tb/hau_tb.sv \

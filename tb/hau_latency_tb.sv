@@ -65,7 +65,6 @@ module hau_latency_tb;
   longint last_result_cycle;
 
   hau_tb_intake u_intake (
-    .clk                (clk),
     .enable             (intake_enable),
     .phase_limit        (phase_limit),
     .gap_percent        (92),
@@ -82,7 +81,6 @@ module hau_latency_tb;
   );
 
   hau_tb_l1 u_l1 (
-    .clk           (clk),
     .rst_n         (rst_n),
     .ready_percent (100),
     .delay_min     (2),
@@ -102,8 +100,6 @@ module hau_latency_tb;
   );
 
   hau_tb_result u_result (
-    .clk               (clk),
-    .check_hold        (rst_n),
     .ready_percent     (100),
     .stall_permille    (0),
     .stall_min         (1),
@@ -237,6 +233,12 @@ module hau_latency_tb;
           note(RESULT, side, 1'b1);
       end
     end
+
+    // models, stepped in the same order as in the main bench
+    u_result.step(rst_n);
+    u_l1.step();
+    u_intake.step();
+
     if (cycle > 200000) begin
       fail("cycle limit reached");
       report();
@@ -286,12 +288,12 @@ module hau_latency_tb;
       @(negedge clk);
     rst_n = 1'b1;
     while (!intake0_ready)
-      @(posedge clk);
+      @(negedge clk);
     phase_limit = phase_end[0];
     intake_enable = 1'b1;
     while (!(intake_idle && next_record >= phase_limit && outstanding_hits == 0))
-      @(posedge clk);
-    repeat (50) @(posedge clk);
+      @(negedge clk);
+    repeat (50) @(negedge clk);
     report();
   end
 

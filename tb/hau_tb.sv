@@ -90,7 +90,6 @@ module hau_tb;
   longint cycle_limit;
 
   hau_tb_intake u_intake (
-    .clk                (clk),
     .enable             (intake_enable),
     .phase_limit        (phase_limit),
     .gap_percent        (gap_percent),
@@ -107,7 +106,6 @@ module hau_tb;
   );
 
   hau_tb_l1 u_l1 (
-    .clk           (clk),
     .rst_n         (rst_n),
     .ready_percent (req_ready_percent),
     .delay_min     (fill_delay_min),
@@ -127,8 +125,6 @@ module hau_tb;
   );
 
   hau_tb_result u_result (
-    .clk               (clk),
-    .check_hold        (ports_open),
     .ready_percent     (res_ready_percent),
     .stall_permille    (stall_permille),
     .stall_min         (stall_min),
@@ -346,6 +342,17 @@ module hau_tb;
     if (ports_open && intake0_ready != intake1_ready)
       fail("intake0_ready and intake1_ready differ");
 
+    // MODELS
+    // The models are stepped here in a fixed order rather than from always blocks of their own,
+    // because they share the scoreboard with the monitor above and a simulator may run the blocks
+    // woken by one edge in any order. What the unit puts out is judged before the records it
+    // takes on the same edge. The draws come from this process, so it takes the seed.
+    if (cycle == 1)
+      void'($urandom(seed));
+    u_result.step(ports_open);
+    u_l1.step();
+    u_intake.step();
+
     // BACK-PRESSURE HOLD
     // res_ready stays low until the intake has been blocked for a while with records waiting,
     // which means every queue on the way is full.
@@ -380,24 +387,25 @@ module hau_tb;
   end
 
   // SEQUENCE
+  // The sequence looks at the bench state on falling edges, when the step of the rising edge
+  // and its nonblocking updates are complete, and what it sets is seen on the next rising edge.
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   task automatic wait_open();
     while (!ports_open)
-      @(posedge clk);
+      @(negedge clk);
   endtask
 
   task automatic wait_closed();
     while (!ports_closed)
-      @(posedge clk);
+      @(negedge clk);
   endtask
 
-  // rst_n changes on the falling clock edge. A release on the rising edge would race the
+  // Called on a falling edge, where rst_n changes. A release on the rising edge would race the
   // synchronizer's first flop, which in silicon is a removal violation.
   task automatic drive_reset(int low_cycles);
-    @(negedge clk);
     rst_n = 1'b0;
     repeat (low_cycles)
       @(negedge clk);
@@ -407,9 +415,9 @@ module hau_tb;
   // Reset in mid-traffic, a set number of cycles after the last record of the phase is in.
   task automatic reset_mid_traffic(int delay, int low_cycles);
     while (!(intake_idle && next_record >= phase_limit))
-      @(posedge clk);
+      @(negedge clk);
     while (cycle < accept_cycle + longint'(delay))
-      @(posedge clk);
+      @(negedge clk);
     $display("run %s cycle %0d: reset for %0d cycles with %0d hits outstanding and %0d fills pending",
              run_name, cycle, low_cycles, outstanding_hits, l1_pending);
     drive_reset(low_cycles);
@@ -421,7 +429,7 @@ module hau_tb;
     int waited;
     waited = 0;
     while (waited < 2000 && l1_pending != 0) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     wait_cycles(100);
@@ -491,7 +499,6 @@ module hau_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    void'($urandom(seed));
     configure();
     load_cases();
     cycle_limit = 30000 + 60 * longint'(record_count);
@@ -515,7 +522,7 @@ module hau_tb;
     end
 
     while (!(intake_idle && next_record >= phase_limit && outstanding_hits == 0))
-      @(posedge clk);
+      @(negedge clk);
     check_end();
     report_figure();
     finish_run();

@@ -2,7 +2,6 @@ module hau_tb_intake
   import hau_pkg::*;
   import hau_tb_pkg::*;
 (
-  input  logic                clk,
   input  logic                enable,          // offer records of the current phase
   input  int                  phase_limit,     // records below this index may be offered
   input  int                  gap_percent,     // chance of an idle cycle between offers
@@ -40,7 +39,8 @@ module hau_tb_intake
 
   assign idle = !intake0_valid && !intake1_valid;
 
-  always @(posedge clk) begin
+  // Called by the bench on every rising edge.
+  task automatic step();
     logic taken0;
     logic taken1;
     logic pending0;
@@ -96,6 +96,6 @@ module hau_tb_intake
       intake1_data <= junk();
     end
     next_record <= next;
-  end
+  endtask
 
 endmodule

@@ -2,7 +2,6 @@ module hau_tb_l1
   import hau_pkg::*;
   import hau_tb_pkg::*;
 (
-  input  logic                   clk,
   input  logic                   rst_n,           // the unit's reset, as driven on its pin
   input  int                     ready_percent,   // chance that req_ready is high in a cycle
   input  int                     delay_min,       // cycles from request to fill
@@ -58,7 +57,8 @@ module hau_tb_l1
     end
   end
 
-  always @(posedge clk) begin
+  // Called by the bench on every rising edge.
+  task automatic step();
     logic [FILL_ID_W-1:0] id;
     int credits_next;
     int pending_next;
@@ -146,6 +146,6 @@ module hau_tb_l1
     end
     credits <= credits_next;
     pending <= pending_next;
-  end
+  endtask
 
 endmodule

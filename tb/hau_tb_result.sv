@@ -2,8 +2,6 @@ module hau_tb_result
   import hau_pkg::*;
   import hau_tb_pkg::*;
 (
-  input  logic                clk,
-  input  logic                check_hold,     // low around a reset, when a waiting result may vanish
   input  int                  ready_percent,  // chance that res_ready is high in a cycle
   input  int                  stall_permille, // chance that a long stall starts in a cycle
   input  int                  stall_min,
@@ -27,7 +25,9 @@ module hau_tb_result
     last_result_cycle = 0;
   end
 
-  always @(posedge clk) begin
+  // Called by the bench on every rising edge. check_hold is low around a reset, when a waiting
+  // result may vanish.
+  task automatic step(logic check_hold);
     int span;
 
     // VALID/READY RULES
@@ -56,6 +56,6 @@ module hau_tb_result
     end else begin
       res_ready <= !hold_low && ($urandom % 100) < ready_percent;
     end
-  end
+  endtask
 
 endmodule

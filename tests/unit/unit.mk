@@ -1,22 +1,16 @@
 # Vector checks of the arithmetic units and the evaluator, from the project root
 
 UNIT_BUILD     := build/unit
-UNIT_CELLS     := $(UNIT_BUILD)/cells/asap7sc7p5t_SEQ_LVT_TT_220101.v
-UNIT_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+UNIT_CELLS     := tb/hau_tb_cells.sv
 UNIT_FP_RTL    := rtl/hau_pkg.sv rtl/hau_fp_add.sv rtl/hau_fp_mul.sv rtl/hau_recip.sv
 UNIT_EVAL_RTL  := rtl/hau_pkg.sv rtl/hau_fp_add.sv rtl/hau_fp_mul.sv rtl/hau_lerp_lane.sv \
                   rtl/hau_evaluator.sv rtl/hau_clock_gate.sv
 UNIT_VECTORS   := tests/cases/unit_fp_add.hex tests/cases/unit_fp_mul.hex tests/cases/unit_recip.hex \
                   tests/cases/unit_evaluator.hex
 UNIT_LANES     := 1 2 3 4
-UNIT_VERILATOR := verilator --binary --timing -Wno-fatal -j 4
+UNIT_VERILATOR := $(SIM_VERILATE) --binary --timing -Wno-fatal -j 4
 
 .PHONY: unit unit-vectors
-
-# The kit ships its cell models with the RVT suffix only; the clock gate uses the LVT name.
-$(UNIT_CELLS): $(UNIT_KIT_CELLS)
-	mkdir -p $(dir $@)
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 
 unit-vectors:
 	python3 tests/unit/gen_unit_vectors.py
