@@ -11,10 +11,12 @@ TB_VERILATOR := $(SIM_VERILATE) --binary --timing -Wno-fatal -j 4
 .PHONY: bench latency
 
 $(TB_BUILD)/bench/sim: $(TB_RTL) $(TB_COMMON) tb/hau_tb.sv $(TB_CELLS)
+	mkdir -p $(TB_BUILD)
 	$(TB_VERILATOR) --top-module hau_tb $(TB_RTL) $(TB_CELLS) $(TB_COMMON) tb/hau_tb.sv \
 	  -Mdir $(TB_BUILD)/bench -o sim > $(TB_BUILD)/bench.log 2>&1 || (tail -20 $(TB_BUILD)/bench.log; false)
 
 $(TB_BUILD)/latency/sim: $(TB_RTL) $(TB_COMMON) tb/hau_latency_tb.sv $(TB_CELLS)
+	mkdir -p $(TB_BUILD)
 	$(TB_VERILATOR) --top-module hau_latency_tb $(TB_RTL) $(TB_CELLS) $(TB_COMMON) tb/hau_latency_tb.sv \
 	  -Mdir $(TB_BUILD)/latency -o sim > $(TB_BUILD)/latency.log 2>&1 || (tail -20 $(TB_BUILD)/latency.log; false)
 
