@@ -84,12 +84,13 @@ intake FIFO.
   starts only on phase 0 of the schedule, or at once when no hit is in flight, and only while the
   bank holds a finish FIFO credit. From start to result the evaluator takes ``EVAL_LATENCY`` cycles,
   which is 51, 46, 41 and 39 for one to four lanes.
-* Each bank holds ``FINISH_FIFO_DEPTH`` = 12 credits of its finish FIFO. A credit comes back at the
+* Each bank holds ``FINISH_FIFO_DEPTH`` = 10 credits of its finish FIFO. A credit comes back at the
   earliest 46 cycles after the start that took it (39 in the evaluator, the result register, the
   east station, the finish input register and FIFO, the credit pulse and its station), and a start
   waits for phase 0, so the loop takes 48 cycles, or 54 when the round-robin pick delays a pop.
   Full rate needs 48 / 6 = 8 credits, and 54 / 6 = 9 under that delay: with 8 the spread workload
-  fell to 602 hits per kcycle on some draws, so we keep 12.
+  fell to 602 hits per kcycle on some draws. With 10 every draw we tried (seeds 1 to 12) gives 667,
+  with one credit to spare over the delayed loop.
 * The bank's result register feeds the bank result bus. A west bank's result passes the east bank's
   station on its way to the finish input register.
 * The finish partition picks one FIFO head per cycle in round robin, reads the parked ray, and forms

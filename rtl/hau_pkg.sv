@@ -80,7 +80,7 @@ package hau_pkg;
   // QUEUES, CREDITS, SLOTS
   localparam int HIT_QUEUE_DEPTH   = 8;   // per bank, credits held by the distributor
   localparam int REQ_FIFO_DEPTH    = 2;   // per bank, in the north strip, credits held by the bank
-  localparam int FINISH_FIFO_DEPTH = 12;  // per bank, in the finish partition, credits held by the bank
+  localparam int FINISH_FIFO_DEPTH = 10;  // per bank, in the finish partition, credits held by the bank
   localparam int FILL_CREDITS      = 4;   // granted to the L1 after reset
   localparam int SLOTS             = 128; // two halves of 64
   localparam int SLOT_W            = 7;
