@@ -59,7 +59,6 @@ module hau_bank
   hau_bank_station #(.WIDTH(HITBUS_W)) u_hit_station (
     .clk     (clk),
     .rst_n   (reset_n),
-    .scan_en (scan_en),
     .bus_in  (hit_w_in),
     .bus_out (hit_e_out)
   );
@@ -67,7 +66,6 @@ module hau_bank
   hau_bank_station #(.WIDTH(PARK_W)) u_park_station (
     .clk     (clk),
     .rst_n   (reset_n),
-    .scan_en (scan_en),
     .bus_in  (park_w_in),
     .bus_out (park_e_out)
   );
@@ -75,7 +73,6 @@ module hau_bank
   hau_bank_station #(.WIDTH(BRES_W)) u_result_station (
     .clk     (clk),
     .rst_n   (reset_n),
-    .scan_en (scan_en),
     .bus_in  (res_w_in),
     .bus_out (res_e_fwd_out)
   );
@@ -85,7 +82,6 @@ module hau_bank
   hau_bank_station #(.WIDTH(FILLBUS_W)) u_fill_station (
     .clk     (clk),
     .rst_n   (reset_n),
-    .scan_en (scan_en),
     .bus_in  (fill_n_in),
     .bus_out (fill_station)
   );
@@ -93,7 +89,6 @@ module hau_bank
   hau_bank_station #(.WIDTH(FILLBUS_W)) u_fill_south_station (
     .clk     (clk),
     .rst_n   (reset_n),
-    .scan_en (scan_en),
     .bus_in  (fill_n_in),
     .bus_out (fill_s_out)
   );
@@ -101,7 +96,6 @@ module hau_bank
   hau_bank_station #(.WIDTH(REQBUS_W)) u_request_station (
     .clk     (clk),
     .rst_n   (reset_n),
-    .scan_en (scan_en),
     .bus_in  (req_s_in),
     .bus_out (req_n_fwd_out)
   );
@@ -109,7 +103,6 @@ module hau_bank
   hau_bank_station #(.WIDTH(REL_W)) u_release_station (
     .clk     (clk),
     .rst_n   (reset_n),
-    .scan_en (scan_en),
     .bus_in  (rel_e_in),
     .bus_out (rel_w_out)
   );

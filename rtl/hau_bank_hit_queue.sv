@@ -30,6 +30,9 @@ module hau_bank_hit_queue
   logic                 credit_q;
 
   // WRITE
+  // The entry at the write pointer loads the hit bus on every edge, and an accepted hit keeps it by
+  // moving the pointer. This keeps the pin-timed accept off the gate enables. A full queue rewrites
+  // the entry of the head, which is never read again because the head register holds its copy.
   assign accept = hit_in[HB_VALID] && (hit_in[HB_CONFIG] || hit_in[HB_COLUMN] == bank_column);
 
   for (genvar entry = 0; entry < HIT_QUEUE_DEPTH; entry++) begin : g_entry
@@ -38,7 +41,7 @@ module hau_bank_hit_queue
     logic [STORED_W-1:0] entry_fields_q;
     logic                entry_config_q;
 
-    assign entry_write = accept && write_pointer_q[POINTER_W-1:0] == POINTER_W'(entry);
+    assign entry_write = write_pointer_q[POINTER_W-1:0] == POINTER_W'(entry);
 
     hau_clock_gate u_entry_gate (
       .clk         (clk),
@@ -77,11 +80,12 @@ module hau_bank_hit_queue
 
   // HEAD REGISTER
   // A copy of the oldest entry, so that the array address of a lookup starts at a register. It loads
-  // the following entry on a pop, or the incoming hit when that becomes the oldest.
+  // the following entry on a pop, or the incoming hit when that becomes the oldest. While the queue
+  // is empty it follows the hit bus on every edge, again to keep accept off the gate enable.
   logic [POINTER_W-1:0] following;
 
   assign following = read_pointer_q[POINTER_W-1:0] + 1'b1;
-  assign head_load = pop || (empty && accept);
+  assign head_load = pop || empty;
 
   hau_clock_gate u_head_gate (
     .clk         (clk),

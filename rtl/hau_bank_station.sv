@@ -4,14 +4,12 @@ module hau_bank_station #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic [WIDTH-1:0] bus_in,
   output logic [WIDTH-1:0] bus_out
 );
 
   logic             valid_q;
   logic [WIDTH-1:1] payload_q;
-  logic             payload_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -21,14 +19,9 @@ module hau_bank_station #(
     end
   end
 
-  hau_clock_gate u_payload_gate (
-    .clk         (clk),
-    .enable      (bus_in[0]),
-    .test_enable (scan_en),
-    .gclk        (payload_clk)
-  );
-
-  always_ff @(posedge payload_clk) begin
+  // The payload loads on every edge with no gate or enable, because its load condition is the valid
+  // bit straight from the pin, too late for a gate enable. Nothing reads the payload of an empty cycle.
+  always_ff @(posedge clk) begin
     payload_q <= bus_in[WIDTH-1:1];
   end
 

@@ -33,6 +33,8 @@ module hau_finish_result
   // so the pin needs no gate after it.
   logic res_valid_q;
   logic output_valid_next;
+  logic pending;
+  logic may_load;
 
   assign advance = !buffer_valid_q;
   assign write = advance && result_valid;
@@ -40,6 +42,8 @@ module hau_finish_result
   assign leave = res_valid_q && res_ready;
   assign load = !output_valid_q || leave;
   assign output_valid_next = load ? buffer_valid_q || write : output_valid_q;
+  assign pending = buffer_valid_q || write;
+  assign may_load = !output_valid_q || res_valid_q;
 
   // RESULT BUFFER
   // The buffer takes every result, also those that go straight on, to keep res_ready off its enable.
@@ -57,20 +61,28 @@ module hau_finish_result
   end
 
   // PORT REGISTERS
+  // The gate opens from registers alone, whenever a load is possible. res_ready arrives from the pin
+  // too late for a gate enable, so it selects the load at D instead, timed at the flops' own clock.
+  // Behind an open gate a full port register always holds res_valid, so the select leaves it out.
   logic output_clk;
+  logic output_select;
+
+  assign output_select = res_ready || !output_valid_q;
 
   hau_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (load && (buffer_valid_q || write)),
+    .enable      (may_load && pending),
     .test_enable (scan_en),
     .gclk        (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    if (buffer_valid_q)
-      output_q <= buffer_q;
-    else
-      output_q <= {result_slot, result_data};
+    if (output_select) begin
+      if (buffer_valid_q)
+        output_q <= buffer_q;
+      else
+        output_q <= {result_slot, result_data};
+    end
   end
 
   assign res_data = output_q[RESULT_W-1:0];
