@@ -9,9 +9,10 @@ B := build
 -include model/murphi.mk
 -include tb/bench.mk
 -include tests/unit/unit.mk
+-include scripts/checks.mk
 
-.PHONY: all synth floorplan place abstract early check-floorplan check-floorplan-fault equivalence sizing pictures FORCE
-all: place
+.PHONY: all synth floorplan place cts route eco final gds abstract views early check-floorplan check-floorplan-fault equivalence sizing pictures FORCE
+all: views
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs or its settings changes, not their dates: each
@@ -29,6 +30,9 @@ level_scripts = flow/$(1)/setup.tcl $(pdn_script_$(1))
 pdn_script_hau_bank := flow/partition_pdn.tcl
 pdn_script_hau_finish := flow/partition_pdn.tcl
 pdn_script_hau_top := flow/hau_top/pdn.tcl
+cts_script_hau_bank := flow/partition_cts.tcl
+cts_script_hau_finish := flow/partition_cts.tcl
+cts_script_hau_top := flow/hau_top/cts.tcl
 abstract_views = $(B)/$(1)/abstract/$(1).lef $(foreach c,SS TT FF,$(B)/$(1)/abstract/$(1)_$(c).lib)
 
 # SYNTHESIS
@@ -67,26 +71,80 @@ $(B)/$(1)/place.odb: $(B)/$(1)/place.sha
 	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/$(1)/place.tcl,$(B)/$(1)/place.log)
 	@cat $(B)/$(1)/place.wns.txt
 place-$(1): $(B)/$(1)/place.odb
+
+$(eval $(call stamp_rule,$(B)/$(1)/cts.sha,$(B)/$(1)/place.odb $(FLOW_COMMON) $(call level_scripts,$(1)) $(cts_script_$(1)) constraints/$(1)_func.sdc,$(THREADS)))
+$(B)/$(1)/cts.odb: $(B)/$(1)/cts.sha
+	@echo "clock tree: $(1)"
+	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,$(cts_script_$(1)),$(B)/$(1)/cts.log)
+	@cat $(B)/$(1)/cts.wns.txt
+cts-$(1): $(B)/$(1)/cts.odb
+
+$(eval $(call stamp_rule,$(B)/$(1)/route.sha,$(B)/$(1)/cts.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/route.tcl constraints/$(1)_func.sdc,$(THREADS)))
+$(B)/$(1)/route.odb: $(B)/$(1)/route.sha
+	@echo "routing: $(1)"
+	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/route.tcl,$(B)/$(1)/route.log)
+	@cat $(B)/$(1)/repaired_route.wns.txt
+route-$(1): $(B)/$(1)/route.odb
+
+$(eval $(call stamp_rule,$(B)/$(1)/eco.sha,$(B)/$(1)/route.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/eco.tcl constraints/$(1)_func.sdc,$(THREADS)))
+$(B)/$(1)/eco.odb: $(B)/$(1)/eco.sha
+	@echo "repair on extracted wires: $(1)"
+	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/eco.tcl,$(B)/$(1)/eco.log)
+	@cat $(B)/$(1)/route.wns.txt
+eco-$(1): $(B)/$(1)/eco.odb
+
+$(eval $(call stamp_rule,$(B)/$(1)/final.sha,$(B)/$(1)/eco.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/final.tcl constraints/$(1)_func.sdc,$(THREADS)))
+$(B)/$(1)/final.odb: $(B)/$(1)/final.sha
+	@echo "final views: $(1)"
+	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/final.tcl,$(B)/$(1)/final.log)
+	@cat $(B)/$(1)/final.wns.txt
+final-$(1): $(B)/$(1)/final.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
+cts: $(addprefix cts-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+eco: $(addprefix eco-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS))
 
-# PARTITION ABSTRACTS
-# LEF from the placed block, and one Liberty view per corner, each written in a session of its own
-# with one corner loaded.
+# GDS
+# KLayout streams the final DEF with the kit's cell layouts and, at the top, the partitions'
+# own GDS. The kit's SRAMs and register files have no layout and stay empty cells.
+GDS_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+GDS_LEFS := $(SYNTH_TECH_LEF) $(SYNTH_LEFS) $(foreach m,fakeram_256x128 fakeram7_256x34 fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+GDS_CELLS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+define gds_level
+$(B)/$(1)/final.gds: $(B)/$(1)/final.odb flow/gds.py $(foreach p,$(partitions_$(1)),$(B)/$(p)/final.gds $(B)/$(p)/abstract/$(p).lef)
+	@echo "gds: $(1)"
+	@python3 flow/gds.py --def $(B)/$(1)/final.def --top $(1) --tech $(GDS_TECH) \
+	  --lef $(GDS_LEFS) $(foreach p,$(partitions_$(1)),$(B)/$(p)/abstract/$(p).lef) \
+	  --gds $(foreach p,$(partitions_$(1)),$(B)/$(p)/final.gds) $(GDS_CELLS) --out $$@ > $(B)/$(1)/gds.log 2>&1 \
+	  || { tail -5 $(B)/$(1)/gds.log; false; }
+gds-$(1): $(B)/$(1)/final.gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_level,$(level))))
+gds: $(addprefix gds-,$(LEVELS))
+
+# ABSTRACTS AND HAND-OFF VIEWS
+# LEF from the routed level, and one Liberty view per corner on its extracted parasitics, each
+# written in a session of its own with one corner loaded. The top places the partitions' views;
+# every level hands off GDS, LEF, Liberty, netlist, SPEF and SDC.
 define abstract_level
-$(eval $(call stamp_rule,$(B)/$(1)/abstract.sha,$(B)/$(1)/place.odb $(FLOW_COMMON) flow/abstract.tcl constraints/$(1)_func.sdc,))
+$(eval $(call stamp_rule,$(B)/$(1)/abstract.sha,$(B)/$(1)/final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/$(1)_func.sdc,))
 $(call abstract_views,$(1)) &: $(B)/$(1)/abstract.sha
 	@echo "abstract: $(1)"
 	@mkdir -p $(B)/$(1)/abstract
 	@for corner in SS TT FF; do \
-	  FLOW_CORNER=$$$$corner $(call layout_env,$(1),) $$(call run_layout,flow/abstract.tcl,$(B)/$(1)/abstract/$$$$corner.log) || exit 1; \
+	  FLOW_CORNER=$$$$corner $(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/abstract.tcl,$(B)/$(1)/abstract/$$$$corner.log) || exit 1; \
 	done
 abstract-$(1): $(call abstract_views,$(1))
+views-$(1): $(B)/$(1)/final.gds $(call abstract_views,$(1))
+	@ls $$^ $(B)/$(1)/final.v $(B)/$(1)/final.spef $(B)/$(1)/final.sdc
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call abstract_level,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call abstract_level,$(level))))
 abstract: $(addprefix abstract-,$(PARTITIONS))
+views: $(addprefix views-,$(LEVELS))
 
 # FLOORPLAN AND SCAN CHECK
 # flow/check_floorplan.tcl holds each placed level to the floorplan and scan targets.
@@ -122,9 +180,12 @@ $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 early: $(addprefix early-,$(LEVELS))
 
 # EQUIVALENCE
-# The last netlist of the flow (placed, with scan) against the RTL, scan held off.
+# The last netlist of the flow (routed, with scan, or placed where EQUIV_STAGE = place) against
+# the RTL, scan held off.
+EQUIV_STAGE ?= final
+export EQUIV_STAGE
 define equivalence_level
-equivalence-$(1): $(B)/$(1)/place.odb
+equivalence-$(1): $(B)/$(1)/$(EQUIV_STAGE).odb
 	@$$(call run_equivalence,$(1),$(B)/$(1),$(synth_blackboxes_$(1)),$(synth_params_$(1)),$(partitions_$(1)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_level,$(level))))
@@ -140,11 +201,11 @@ $(B)/sizing/lanes%/synth.v: $(B)/hau_bank/synth/inputs.sha
 	@$(call run_synthesis,hau_bank,$(B)/sizing/lanes$*,constraints/hau_bank_func.sdc,LERP_LANES=$*,)
 
 # PICTURES
-# Placed layouts drawn by the open OpenROAD from their DEF.
+# Routed layouts drawn by the open OpenROAD from their DEF.
 define picture_level
-picture-$(1): $(B)/$(1)/place.odb
+picture-$(1): $(B)/$(1)/final.odb
 	@QT_QPA_PLATFORM=offscreen FLOW_PARTITIONS="$(partitions_$(1))" PICTURE_RESOLUTION=$(if $(filter hau_top,$(1)),0.5,0.25) \
-	  PICTURE_DEF=$(B)/$(1)/place.def PICTURE_PNG=$(B)/$(1)/place.png \
+	  PICTURE_DEF=$(B)/$(1)/final.def PICTURE_PNG=$(B)/$(1)/final.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(B)/$(1)/picture.log 2>&1
 endef
 $(foreach level,$(LEVELS),$(eval $(call picture_level,$(level))))
@@ -162,6 +223,40 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call function_level,$(level))))
 function: $(addprefix function-,$(LEVELS))
 
-.PHONY: ci function model-checks
+# ROUTED LAYOUT CHECKS
+# The sign-off command's macro, supply, routing, parasitics and slack checks on each routed level,
+# where a miss fails unless signoff/pending lists it, and the flow's own constraint check in both
+# modes. The sign-off command's constraint audits take over half an hour a partition, so CI
+# leaves them to the whole runs.
+SIGNOFF_LAYOUT := macros,grid,routing,parasitics,slack
+define layout_check_level
+layout-check-$(1): $(B)/$(1)/final.gds $(if $(filter hau_top,$(1)),$(foreach p,$(PARTITIONS),$(B)/$(p)/final.gds $(call abstract_views,$(p))))
+	@for mode in func shift; do \
+	  CHECK_MODE=$$$$mode FLOW_BUILD=$(B)/$(1) FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_PARTITIONS="$(partitions_$(1))" \
+	    $$(call run_layout,flow/check_constraints.tcl,$(B)/$(1)/check_constraints_$$$$mode.log) || exit 1; \
+	  if grep -E 'STA-03(63|66)|not found|does nothing|^FAIL' $(B)/$(1)/check_constraints_$$$$mode.log; then \
+	    echo "layout-check-$(1): constraints of $$$$mode"; exit 1; \
+	  fi; \
+	done
+	signoff run signoff/$(1).toml --only $(SIGNOFF_LAYOUT) -j 4 --out $(B)/signoff/layout-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_check_level,$(level))))
+layout-check: $(addprefix layout-check-,$(LEVELS))
+
+# SIGN-OFF
+# Every level rebuilt to GDS and judged whole, the partitions first and one run at a time, since
+# each takes most of the machine's memory.
+SIGNOFF_JOBS ?= 8
+define signoff_level
+signoff-$(1): views-$(1)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(B)/so/$(1)_full
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+signoff-hau_top: signoff-hau_bank signoff-hau_finish
+signoff-hau_finish: signoff-hau_bank
+signoff: signoff-hau_top model-checks check-floorplan equivalence
+
+.PHONY: ci ci-routed function model-checks layout-check signoff
 model-checks: model-test cases-check unit latency
 ci: function model-checks place early check-floorplan check-floorplan-fault equivalence
+ci-routed: views layout-check

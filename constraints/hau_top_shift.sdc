@@ -15,7 +15,11 @@ set_case_analysis 1 [get_ports scan_en]
 
 # PORTS
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off views are written with ideal_port_drive set, since a driving cell here would be
+# counted into every arc of the views.
+if {![info exists ideal_port_drive]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

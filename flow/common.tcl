@@ -33,7 +33,7 @@ proc corner_libs {corner} {
   return $libs
 }
 
-proc load_kit {corner} {
+proc load_lefs {} {
   global tech_lef cell_lefs platform macro_cells
   read_lef $tech_lef
   foreach lef $cell_lefs {
@@ -45,8 +45,23 @@ proc load_kit {corner} {
   foreach partition $::env(FLOW_PARTITIONS) {
     read_lef build/$partition/abstract/$partition.lef
   }
+}
+
+proc load_kit {corner} {
+  load_lefs
   foreach lib [corner_libs $corner] {
     read_liberty $lib
+  }
+}
+
+# Setup at SS and hold at FF in one session, for the stages from the clock tree on.
+proc load_kit_corners {} {
+  load_lefs
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -145,4 +160,113 @@ proc own_scan_chains {} {
     }
   }
   lsort -integer $chains
+}
+
+# Timing of a stage at both corners, on the parasitics named (placement, global_routing or
+# extracted, which the caller has read).
+proc report_stage_timing {name parasitics} {
+  global build
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
+  report_worst_slack -max -digits 1 > $build/$name.wns.txt
+  report_tns -digits 1 >> $build/$name.wns.txt
+  report_worst_slack -min -digits 1 >> $build/$name.wns.txt
+  report_clock_latency -include_internal_latency -digits 1 > $build/$name.clock.txt
+  report_clock_skew -digits 1 >> $build/$name.clock.txt
+  report_clock_skew -hold -digits 1 >> $build/$name.clock.txt
+  report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $build/$name.endpoints.txt
+  report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $build/$name.endpoints.txt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/$name.paths.txt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $build/$name.paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/$name.electrical.txt
+  report_design_area > $build/$name.area.txt
+}
+
+# Whether a clock net is reached from the clock port through buffers and inverters alone, so
+# that no clock gate lies on its way.
+proc ungated_clock_net {net} {
+  global ungated_cache
+  set name [$net getName]
+  if {[info exists ungated_cache($name)]} {
+    return $ungated_cache($name)
+  }
+  set ungated 0
+  if {[llength [$net getBTerms]]} {
+    set ungated 1
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
+      foreach pin [[$driver getInst] getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          set ungated [ungated_clock_net [$pin getNet]]
+        }
+      }
+    }
+  }
+  set ungated_cache($name) $ungated
+}
+
+# Register clock pins on the ungated part of the tree, driven by one of its buffers: {x y net},
+# in database units.
+proc register_leaves {} {
+  global leaf_cache
+  if {[info exists leaf_cache]} {
+    return $leaf_cache
+  }
+  set leaf_cache {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || ![ungated_clock_net $net]} continue
+    lassign [$inst getLocation] x y
+    lappend leaf_cache [list $x $y $net]
+  }
+  return $leaf_cache
+}
+
+# Hangs a macro clock pin on the register tree: a copy of the nearest leaf buffer, fed by that
+# buffer's own input, drives the pin alone, so the macro is clocked with the registers.
+proc hang_on_register_tree {iterm} {
+  set block [ord::get_db_block]
+  set leaf [[[nearest_register_leaf $iterm] getFirstOutput] getInst]
+  foreach pin [$leaf getITerms] {
+    if {[$pin isInputSignal]} {
+      set input $pin
+    }
+  }
+  set macro [$iterm getInst]
+  set name "[$macro getName]_[[$iterm getMTerm] getName]"
+  set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_buffer]
+  set box [$iterm getBBox]
+  $buffer setLocation [expr {[$box xMin] - [[$leaf getMaster] getWidth] - 3000}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect [$input getNet]
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  $iterm connect $net
+}
+
+# The register leaf net nearest to a pin.
+proc nearest_register_leaf {iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance inf
+  foreach leaf [register_leaves] {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return $best
 }

@@ -2,7 +2,7 @@
 # All four banks are one layout, and the finish partition and the top line up with its pins, so
 # the plan is computed here once. Positions are in the bank's own coordinates.
 set bank_width 201.0
-set bank_height 156.0
+set bank_height 158.4
 set pin_margin 1.5                     ;# no pin closer than this to a corner
 set bank_clock_y 78.0                  ;# clk at the middle of the west edge
 
@@ -138,19 +138,20 @@ proc place_edge_pin {pin side layer position} {
 # Partition origins lie on 0.192 um, a whole number of M4, M5, M6 and M7 tracks, so the pins of
 # abutting partitions meet the same tracks across each channel.
 # The first placement of the full RTL gave the finish partition 15,750 um2 of cells and register
-# files, which needs 73.5 um of width at 64%; the outline grew to 523.552 x 349.035 um to stay
-# 1.5:1, and the banks to 156 um in height (60% at their placed area of 18,400 um2).
-set top_width 523.552
-set top_height 349.035
+# files, and the deeper result FIFOs and the reworked multiplier brought it to about 17,800; at
+# its 64% target (within three points) that needs 81.2 um of width. The outline grew to
+# 531.232 x 354.155 um to stay 1.5:1, and the banks to 158.4 um in height.
+set top_width 531.232
+set top_height 354.155
 set partition_origins {
-  u_bank0  {24.0 168.192}
-  u_bank1  {235.008 168.192}
+  u_bank0  {24.0 170.304}
+  u_bank1  {235.008 170.304}
   u_bank2  {24.0 1.92}
   u_bank3  {235.008 1.92}
   u_finish {446.016 0.0}
 }
-set finish_width 73.536
-set finish_height 348.84                ;# 1,292 rows, so it fits the top core
+set finish_width 81.216
+set finish_height 353.97                ;# 1,311 rows, so it fits the top core
 
 # Finish pins that meet the east edge of u_bank1 (north row) and u_bank3 (south row).
 proc finish_bank_pins {} {

@@ -34,11 +34,28 @@ foreach index $own_chains {
   }
 }
 
+# Flops west to east, those behind one clock gate kept together in the order of their westmost
+# flop. Neighbours in a chain then share a branch of the tree, whose small skew spares most of the
+# hold buffers that links between gated branches need.
+proc by_clock_gate {flops} {
+  set flops [lsort -integer -index 1 $flops]
+  set order {}
+  foreach flop $flops {
+    set clock [lindex $flop 3]
+    if {![dict exists $order $clock]} {
+      dict set order $clock [dict size $order]
+    }
+  }
+  lsort -command [list apply {{order a b} {
+    expr {[dict get $order [lindex $a 3]] - [dict get $order [lindex $b 3]]}
+  }} $order] $flops
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $y $x $inst]
+    lappend flops [list $y $x $inst [[[$inst findITerm CLK] getNet] getName]]
   }
 }
 set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
@@ -53,8 +70,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # the chain lie at the west edge with the scan ports
   set band [lrange $flops $first $last]
   set half [expr {[llength $band] / 2}]
-  set band [concat [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
-                   [lreverse [lsort -integer -index 1 [lrange $band $half end]]]]
+  set band [concat [by_clock_gate [lrange $band 0 [expr {$half - 1}]]] \
+                   [lreverse [by_clock_gate [lrange $band $half end]]]]
   set index [lindex $own_chains $chain]
   set previous [scan_port_net $block "scan_in\[$index\]"]
   foreach entry $band {

@@ -12,4 +12,14 @@ sizing, LERP_LANES 1-4  74a4951 synthesis    n/a       n/a       n/a       n/a  
 hau_bank, first         74a4951 placement    -53.2     -1,834    not run   not run  not run 18,393 um2   ``placement.rst``
 hau_finish, first       74a4951 placement    +33.7     0         not run   not run  not run see record   ``placement.rst``
 hau_top, first          74a4951 placement    +17.6     0         not run   not run  not run see record   ``placement.rst``
+hau_bank, first tree    96dc290 clock tree   -141.1    -9,441    -5.4      n/a      n/a     19,628 um2   ``routing.rst``
+hau_bank, routed        8be6687 final        -90.2     -982      +8.7      0        0       19,291 um2   ``routing.rst``
+hau_finish, routed      8be6687 final        -110.0    -111      +8.7      0        0       17,699 um2   ``routing.rst``
+hau_top, first route    8be6687 route        -146.4    -40,525   +8.2      0        559     see record   ``routing.rst``
+hau_top, trunk and halo 8be6687 final        -92.5     -97       +9.2      0        40 (M8) see record   ``routing.rst``
+hau_bank, sign-off 1    8be6687 sign-off     -85.5     see rec.  met       0        0       19,291 um2   ``routing.rst``
+hau_bank, SLVT tree     58b04d0 final        -76.1     -971      +8.4      0        0       19,287 um2   ``routing.rst``
+hau_finish, sign-off 1  3a0f449 sign-off     -69.8     -70       met       0        0       19,359 um2   ``routing.rst``
+hau_top, SLVT trunk     58b04d0 final        -88.1     -89       +8.9      0        0       see record   ``routing.rst``
+hau_top, sign-off 1     58b04d0 sign-off     -85.2     -85       met       0        not run see record   ``routing.rst``
 ======================= ======= ============ ========= ========= ========= ======== ======= ============ ============================

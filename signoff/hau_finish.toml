@@ -31,6 +31,12 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# Bit 7 of a park record is the top bit of its slot, the half, which the lane already gives
+[[allow]]
+what = "unread_input"
+names = ["park_a_in[7]", "park_b_in[7]"]
+reason = "bit 7 of each park record is slot[6], the half, which is fixed by the lane; only the testbench's lane assertion reads it"
+
 # Scan flops are swapped in and stitched in layout
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,5 +1,5 @@
 # OUTLINE
-# The outline follows the bank columns and rows of the top (201 x 156 um); the core keeps four
+# The outline follows the bank columns and rows of the top (201 x 158.4 um); the core keeps four
 # rows and 19 sites to the die edge for pin access.
 set die_area [list 0 0 $bank_width $bank_height]
 set core_area [list 1.026 1.08 [expr {$bank_width - 1.026}] [expr {$bank_height - 1.08}]]
@@ -20,3 +20,21 @@ set clock_layers M4-M6
 
 # PLACEMENT
 set place_density 0.70
+
+# CLOCK TREE
+# SLVT buffers on estimated M5 wires keep the partition's insertion near its 300 ps share; its
+# share of the skew budget is 50 ps.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 40
+
+# REPAIR
+# Hold is repaired with 5 ps in hand, since flat timing reads hold inside a block a few
+# picoseconds worse than the block alone.
+set setup_margin 0
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ROUTING
+set route_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

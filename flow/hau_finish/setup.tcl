@@ -1,5 +1,5 @@
 # OUTLINE
-# Full height of the top (73.5 x 349 um), east of the bank columns.
+# Full height of the top (81.2 x 354 um), east of the bank columns.
 set die_area [list 0 0 $finish_width $finish_height]
 set core_area [list 1.026 1.08 [expr {$finish_width - 1.026}] [expr {$finish_height - 1.08}]]
 set target_utilization 64.0
@@ -19,3 +19,21 @@ set clock_layers M4-M6
 
 # PLACEMENT
 set place_density 0.70
+
+# CLOCK TREE
+# SLVT buffers on estimated M5 wires keep the partition's insertion near its 300 ps share; its
+# share of the skew budget is 50 ps.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 40
+
+# REPAIR
+# Hold is repaired with 5 ps in hand, since flat timing reads hold inside a block a few
+# picoseconds worse than the block alone.
+set setup_margin 0
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ROUTING
+set route_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

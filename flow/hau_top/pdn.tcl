@@ -7,15 +7,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and M5/M6 straps serve the strips; M7, M8 and M9 span the die and carry the supply to
 # the partitions. M6 to M7 and M8 to M9 need a wider cut pitch than pdngen's default, whose via
-# arrays break the kit's via spacing rules.
+# arrays break the kit's via spacing rules. Straps of 1.6 um on M8 and M9 need 1.0 um between
+# them over a long run.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -24,6 +25,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRIDS
-# Each partition's M6 supply pins meet the M7 straps above it.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {hau_bank hau_finish}
+# Each partition's M6 supply pins meet the M7 straps above it. The strips' M5 and M6 straps stop
+# 1 um short of each partition, so the top's wires can reach the partition pins at its edge.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {hau_bank hau_finish} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -1,12 +1,12 @@
 # OUTLINE
-# 1.5:1 die. The top's own logic lives in the west strip (x 0-24), the north strip (y 324-349)
-# and the east strip (x 520-524, result port buffers only); partitions are placed R0.
+# 1.5:1 die. The top's own logic lives in the west strip (x 0-24), the north strip (y 329-354)
+# and the east strip (x 527-531, result port buffers only); partitions are placed R0.
 set die_area [list 0 0 $top_width $top_height]
 set core_area $die_area                ;# u_finish spans the full height
 set partition_halo 1.0                 ;# rows kept off each partition edge
 set north_pins_centre 230.0            ;# the middle channel
 set north_pins_span 60.0
-set intake_centre 163.0                ;# the row channel
+set intake_centre 165.3                ;# the row channel
 set intake_span 160.0
 set clock_x 6.0                        ;# clk on the south edge, at the south-west corner
 
@@ -17,3 +17,24 @@ set clock_layers M4-M7
 
 # PLACEMENT
 set place_density 0.65
+
+# CLOCK TREE
+# The trunk runs up the west strip to the row channel and along it to the crossing with the
+# middle channel (x 230 um), where the branches to the five partition clock pins and to the
+# top's own registers begin. Buffers stand 85 to 110 um apart: at 45 um the nine stages took
+# 320 ps at SS, more than the top's share of the insertion.
+# SLVT buffers, since the trunk and branches take most of the insertion budget.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_points {{12 100} {60 163} {145 163} {230 163}}
+set clock_max_skew 20
+
+# REPAIR
+set setup_margin 0
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ROUTING
+set route_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
