@@ -32,3 +32,9 @@ set_input_delay {*}$outside -max 430 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 430 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# RESULT PORT
+# The res_* pins meet the top's result ports through the east strip's buffers alone, so they carry
+# the top's 370 ps outside budget and 10 ps for the strip.
+set_input_delay {*}$outside -max 380 [get_ports res_ready]
+set_output_delay {*}$outside -max 380 [get_ports {res_valid res_data[*]}]

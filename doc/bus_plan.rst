@@ -109,6 +109,8 @@ total (680 ps less 20 ps uncertainty)                  660
 Both partitions' constraints use an input delay and an output delay of 430 ps (200 + 230) on each
 port. A bus whose channel wire and skew would exceed 200 ps gets another station. With channels of
 about 10 um and a pin mismatch of at most 20 ps none does (*plan estimate*), and flat timing across
-both levels checks the sum. The top ports carry the external budgets given in the integration
+both levels checks the sum. The finish partition's ``res_*`` pins are the exception: they meet the
+top's result ports through the east strip's buffers alone, so they carry the top's 370 ps external
+budget and 10 ps for the strip, 380 ps in all. The top ports carry the external budgets given in the integration
 notes, section Port budgets, and in scan shift mode every partition port carries the same budget as
 the top ports.

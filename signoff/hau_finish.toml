@@ -14,6 +14,16 @@ sdc = ["constraints/hau_finish_func.sdc"]
 name = "shift"
 sdc = ["constraints/hau_finish_shift.sdc"]
 
+# The result port meets the top's res_* ports through the east strip's buffers: the top's 370 ps
+# outside and 10 ps for the strip
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 # Partition ports: 430 ps outside in func (230 ps in the neighbour, 200 ps of channel and skew)
 [[timing.port]]
 name = ["*"]
