@@ -256,7 +256,12 @@ signoff-hau_top: signoff-hau_bank signoff-hau_finish
 signoff-hau_finish: signoff-hau_bank
 signoff: signoff-hau_top model-checks check-floorplan equivalence
 
-.PHONY: ci ci-routed function model-checks layout-check signoff
+.PHONY: ci ci-flow ci-routed function model-checks layout-check signoff
 model-checks: model-test cases-check unit latency
-ci: function model-checks place early check-floorplan check-floorplan-fault equivalence
+# The function checks run first with the machine to themselves: under full load one mutant
+# proof of the sign-off command once found no log of its own and stopped the run.
+ci:
+	$(MAKE) -j3 function
+	$(MAKE) -j3 ci-flow EQUIV_STAGE=place
+ci-flow: model-checks place early check-floorplan check-floorplan-fault equivalence
 ci-routed: views layout-check
