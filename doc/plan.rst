@@ -193,22 +193,24 @@ north and south edges.
 level      cells and macros, placed  target  outline, um         utilization, placed
            (*measured*), um2                                     (*measured*)
 =========  ========================  ======  ==================  ==========================
-bank       18,393                    62%     201 x 156           60.2%
-finish     15,750                    64%     73.536 x 348.84     63.5%
+bank       18,818                    62%     201 x 158.4         60.6%
+finish     17,516                    64%     81.216 x 353.97     62.9%
 =========  ========================  ======  ==================  ==========================
 
-The finish partition spans the full height, so its width follows from its area. At 64% it needs
-24,600 um2 of core, which over 346.7 um of core height is 71 um of core width, or 73 um with the
-margins. We made it 73.536 um wide, 383 steps of the 0.192 um grid.
+We sized the outline twice. The first placement gave the finish partition 15,750 um2, which set its
+width to 73.536 um. The deeper result FIFOs and the reworked multiplier then brought it to about
+17,500 um2, 74% of that outline, so we derived it again: at 64% it needs 27,400 um2 of core, which
+over 351.8 um of core height is 78 um of core width, or 80 um with the margins. We made it
+81.216 um wide, 423 steps of the 0.192 um grid. The figures above are from the second placement.
 
 Across, the die is made of the west strip (24 um), two bank columns of 201 um with a 10.008 um channel
 between them, another 10.008 um channel, the finish partition and the east strip (4 um). That gives
-a width of 523.552 um, and keeping 1.5:1 gives a height of 349.035 um. Upwards, a 1.92 um margin, the
-south bank row, a 10.272 um row channel and the north bank row leave the north strip. Its height
+a width of 531.232 um, and keeping 1.5:1 gives a height of 354.155 um. Upwards, a 1.92 um margin, the
+south bank row, a 9.984 um row channel and the north bank row leave the north strip. Its height
 comes from the wires that cross its middle, 518 fill and about 100 request wires. At 70% use they
 need 886 tracks, and M4 (48 nm pitch) and M6 (64 nm) give 20.8 + 15.6 = 36.4 horizontal tracks per
-um, so the strip needs 24.3 um. The banks take the rest as 156 um each, and the north strip is
-24.843 um high (904 tracks, 69% used).
+um, so the strip needs 24.3 um. The banks take 158.4 um each, and the north strip is 25.45 um high
+(926 tracks, 67% used).
 
 Partition origins lie on a 0.192 um grid, a whole number of M4 to M7 tracks, so the pins of abutting
 partitions meet on the same track across each channel.
@@ -216,8 +218,8 @@ partitions meet on the same track across each channel.
 ==============  ============  ============
 instance        origin x, um  origin y, um
 ==============  ============  ============
-``u_bank0``     24.0          168.192
-``u_bank1``     235.008       168.192
+``u_bank0``     24.0          170.304
+``u_bank1``     235.008       170.304
 ``u_bank2``     24.0          1.92
 ``u_bank3``     235.008       1.92
 ``u_finish``    446.016       0.0

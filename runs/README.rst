@@ -22,4 +22,9 @@ hau_bank, SLVT tree     58b04d0 final        -76.1     -971      +8.4      0    
 hau_finish, sign-off 1  3a0f449 sign-off     -69.8     -70       met       0        0       19,359 um2   ``routing.rst``
 hau_top, SLVT trunk     58b04d0 final        -88.1     -89       +8.9      0        0       see record   ``routing.rst``
 hau_top, sign-off 1     58b04d0 sign-off     -85.2     -85       met       0        not run see record   ``routing.rst``
+hau_bank, CI            9b44741 placement    +33.8     0         not run   not run  not run 18,818 um2   ``placement.rst``
+hau_bank, CI            9b44741 final        +1.4      0         +8.3      not read 0       see record   ``placement.rst``
+hau_finish, CI          9b44741 placement    -17.9     -681      not run   not run  not run 17,529 um2   ``placement.rst``
+hau_finish, CI          9b44741 final        -12.1     -1,240    +8.1      not read 0       see record   ``placement.rst``
+hau_top, CI             9b44741 placement    +38.6     0         not run   not run  not run see record   ``placement.rst``
 ======================= ======= ============ ========= ========= ========= ======== ======= ============ ============================

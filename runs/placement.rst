@@ -45,3 +45,27 @@ they now leave at the mouth of the channel that reaches each partition.
 Not run yet: clock tree, hold, routing and extraction. Slack at the top rests on the abstracts of
 the placed partitions, which have no clock tree, and the SRAM and register file views are
 typical only, so every figure here is an estimate.
+
+Second placement, on the fixed RTL and the resized outline
+-----------------------------------------------------------
+
+The RTL fixes above (``bank_id`` register, a second fill station, the multiplier's first stage,
+ready outputs from flops, no input port on a clock-gate enable) and finish FIFOs of 10 entries
+took the finish partition to 73.6% of its outline at placement, so it was widened to 81.216 um and
+the die to 531.232 x 354.155 um (banks 201 x 158.4 um). Its ``res_*`` pins now carry the top's
+370 ps plus 10 ps for the east strip instead of 430 ps, which moved its worst path (``res_ready``
+into the result register's select) from -57.4 to -17.9 ps. A CI run of commit 9b44741 on a clean
+clone gave:
+
+============ ============ ========== ============ ==========================
+Level        placed WNS   placed TNS utilization  routed WNS / hold (flow)
+============ ============ ========== ============ ==========================
+hau_bank     +33.8 ps     0          60.6%        +1.4 / +8.3 ps
+hau_finish   -17.9 ps     -681 ps    62.9%        -12.1 / +8.1 ps
+hau_top      +38.6 ps     0          no target    not routed in CI
+============ ============ ========== ============ ==========================
+
+Every level is within the placed target of -34 ps, the floorplan and scan check passes at every
+level, and the placed netlists are proved equal to the RTL. The top is placed on the routed
+partitions' views. The finish partition's remaining placed misses are the ``res_ready`` select and
+the scaling product; they are still open after routing.

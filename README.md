@@ -7,7 +7,7 @@ credit-based fills), rebuilds the hit point and normal in the finish partition, 
 record per hit, out of order by tag. It is built in ASAP7 at 1.47 GHz (680 ps) as three levels:
 `hau_bank` (one layout placed four times), `hau_finish` and `hau_top`.
 
-![hau_top after placement](runs/hau_top_place.png)
+![hau_top after routing](runs/hau_top_route.png)
 
 The specification is `doc/plan.rst` with `doc/interface.rst`; the review table is
 `doc/design_review.rst`, the bus plan `doc/bus_plan.rst` and the notes for chip integration
@@ -15,26 +15,34 @@ The specification is `doc/plan.rst` with `doc/interface.rst`; the review table i
 
 ## Targets and results
 
-Figures come from commit 74a4951 (placement) and 80cc4fe (testbench) unless a row says otherwise;
-the run records are in `runs/`. Nothing here is signed off yet.
+Flow figures come from a CI run (`make ci`, clean clone) of commit 9b44741; bench, mutant and coverage
+figures from the sign-off command at 58322e1 and that CI run; routed figures are the flow's own
+extraction, and rows marked "earlier layout" come from the layouts of 58b04d0. Records are in `runs/`. Nothing here is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| spread hits | at least 666 per kcycle | 667 | bench `+test=workload` |
+| spread hits | at least 666 per kcycle | 667 (667 at seeds 1 to 12) | bench `+test=workload`, `runs/mutants.rst` |
 | gathered hits | at least 166 per kcycle | 167 | bench `+test=gathered` |
 | intake port to far bank queue | at most 4 cycles | 3 | `make latency` |
 | fill port to far segment SRAM write | at most 5 cycles | 3 | `make latency` |
 | bank result register to finish input | at most 4 cycles | 2 | `make latency` |
-| bank cells (LERP_LANES = 4) | about 58,000 | 48,853 synthesized, 55,715 placed | `runs/sizing.rst` |
-| finish cells | about 70,000 | 73,530 synthesized, 79,534 placed | `runs/sizing.rst` |
-| top cells of its own | about 30,000 | 15,792 synthesized, 21,305 placed | `runs/sizing.rst` |
-| placed setup slack at SS, bank | no worse than -34 ps | -53.2 ps | `runs/placement.rst` |
-| placed setup slack at SS, finish | no worse than -34 ps | +33.7 ps | `runs/placement.rst` |
-| placed setup slack at SS, top | no worse than -34 ps | +17.6 ps | `runs/placement.rst` |
-| utilization, bank / finish | 62% / 64% | 60.2% / 63.5% placed | `runs/placement.rst` |
-| SLVT share | at most 35% of cells | 13.7% bank, 10.8% finish, 2.0% top (placed) | `runs/sizing.rst` |
-| scan chains | at most 2,000 flops each | 822 bank, 1,414 finish, 846 top | `make check-floorplan` |
-| clock insertion, skew, hold buffers, IR drop, DRC, LVS | see the limits | not run yet | |
+| bank cells (LERP_LANES = 4) | about 58,000 | 49,916 synthesized | `runs/sizing.rst` |
+| finish cells | about 70,000 | 82,649 synthesized | `runs/sizing.rst` |
+| top cells of its own | about 30,000 | 15,773 synthesized | `runs/sizing.rst` |
+| placed setup slack at SS, bank | no worse than -34 ps | +33.8 ps | `runs/placement.rst` |
+| placed setup slack at SS, finish | no worse than -34 ps | -17.9 ps | `runs/placement.rst` |
+| placed setup slack at SS, top | no worse than -34 ps | +38.6 ps | `runs/placement.rst` |
+| utilization at placement, bank / finish | 62% / 64% | 60.6% / 62.9% | `make check-floorplan` |
+| routed setup / hold at SS / FF, bank | 0 / 0 | +1.4 / +8.3 ps | `make views`, `runs/placement.rst` |
+| routed setup / hold at SS / FF, finish | 0 / 0 | -12.1 / +8.1 ps | `runs/placement.rst` |
+| mutants, all / control | 26 of 30 / 14 of 20 | bank 28 / 20, finish 27 / 20, top 29 / 17 | `runs/mutants.rst` |
+| coverage, lines and branches | 90% | 100% at every level | `runs/mutants.rst` |
+| scan chains | at most 2,000 flops each | bank 885, finish 1,491, top 846 | `make checks` |
+| clock insertion from the corner pin | at most 650 ps | 580.9 ps (earlier layout) | `runs/routing.rst` |
+| skew across both levels | at most 120 ps | 191.5 ps at SS (earlier layout) | `runs/routing.rst` |
+| hold buffers | under 7% of cell area | bank 9.3%, finish 11.2% (earlier layout) | `make checks` |
+| SLVT share | at most 35% of cells | 13.3% bank, 9.8% finish | `make checks` |
+| IR drop, DRC, LVS, whole sign-off | see the limits | partial runs only | `runs/routing.rst` |
 
 ## Status
 
@@ -43,26 +51,29 @@ Closed:
 - Specification, interface, bus plan with partition port budgets, review table (R1 to R15).
 - Murphi models of the line protocol and the bank pipeline (`make model`, outside CI).
 - Reference model and generated cases; RTL of every level at full size; the testbench passes all
-  nine runs at every level under the sign-off command (`signoff run --only lock,design,bench`).
-- Synthesis, floorplan, power grid, scan and placement at every level; equivalence of the placed
-  netlists with the RTL; the floorplan and scan check.
+  ten runs at every level under the sign-off command, with mutants and 100% coverage.
+- Synthesis, floorplan, power grid, scan and placement at every level within the placed timing
+  target; equivalence of the placed netlists with the RTL; the floorplan and scan check.
+- The project's own checks (flat timing, insertion and skew, hold buffers, SLVT and utilization,
+  four-state and scan-shift simulation, latencies), each shown to fail on a planted input.
 
-Open (each miss is listed in `signoff/pending`):
+Open (the sign-off command's misses and the own checks' misses are listed in `signoff/pending`):
 
-- Mutants: the bank and finish partitions do not yet reach the bar over all modules.
-- Placed setup slack of the bank is 19 ps beyond the -34 ps target (RTL paths named in
-  `runs/placement.rst`).
-- Clock trees, routing, GDS, hand-off views, the full sign-off runs, coverage and the project's own
-  scripts (flat timing, insertion and skew, hold buffers, four-state and scan-shift simulation).
+- Every level has been routed to GDS with no router marker on an earlier RTL; the whole sign-off
+  runs are partial and fail on slack, IR drop in the finish partition, hold-buffer area and
+  cross-level skew (`runs/routing.rst`). CI runs the flow through placement of the top; `make views`
+  and `make signoff` take every level further.
 - RTL freeze is not declared.
 
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`). It runs the sign-off command's function checks at
-every level (`signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`), the model and unit
-checks, the latency bench, and the flow at full size through placement with
-`signoff run --early`, the floorplan and scan check (and its planted-fault test) and equivalence of
-the placed netlists with the RTL.
+every level (`signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`), then the model and
+unit checks, the latency bench, and the flow at full size: both partitions through routing and
+their views, the top through placement on them, with `signoff run --early` at every level, the
+floorplan and scan check (and its planted-fault test) and equivalence of the placed netlists with
+the RTL. `make checks` runs the project's own checks; `make signoff` rebuilds every level to GDS
+and runs the sign-off command in full.
 
 The project needs the installed `signoff` command (the project's sign-off), the team's synthesis,
 layout, simulation and equivalence tools listed in `tools/README.rst`, OpenROAD, Verilator, Python 3,
