@@ -114,7 +114,10 @@ module hau_latency_tb;
   // CLOCK
   real period_ns;
 
+  // The design's own assertions start at the end of the first reset pulse, while rst_n is still
+  // low: from a random start state its registers mean nothing until the reset has reached them.
   initial begin
+    $assertoff(0, dut);
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.68;
@@ -286,6 +289,7 @@ module hau_latency_tb;
     rst_n = 1'b0;
     repeat (16)
       @(negedge clk);
+    $asserton(0, dut);
     rst_n = 1'b1;
     while (!intake0_ready)
       @(negedge clk);

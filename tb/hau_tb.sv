@@ -79,6 +79,8 @@ module hau_tb;
   longint last_result_cycle;
   logic   hold_low;
   logic   hold_released;
+  logic   reset_reached;    // the first reset has closed the ports: from a random start state,
+                            // res_valid means nothing before that, so res_ready stays low
   logic   ports_open;
   logic   ports_closed;     // from the second edge after rst_n falls until the ports reopen
   logic   rst_seen;
@@ -136,12 +138,15 @@ module hau_tb;
     .last_result_cycle (last_result_cycle)
   );
 
-  assign hold_low = hold_first && !hold_released;
+  assign hold_low = !reset_reached || (hold_first && !hold_released);
   assign scan_en = 1'b0;
   assign scan_in = '0;
 
   // CLOCK
+  // The design's own assertions start at the end of the first reset pulse, while rst_n is still
+  // low: from a random start state its registers mean nothing until the reset has reached them.
   initial begin
+    $assertoff(0, dut);
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.68;
@@ -292,6 +297,7 @@ module hau_tb;
     ports_closed = 1'b0;
     blocked_cycles = 0;
     hold_released = 1'b0;
+    reset_reached = 1'b0;
     last_progress_cycle = 0;
     last_progress_count = 0;
     cycle_limit = 1000000;
@@ -314,6 +320,7 @@ module hau_tb;
     rst_seen = rst_n;
 
     if (edges_since_fall == 2) begin
+      reset_reached = 1'b1;
       note_reset_start();
       ports_closed = 1'b1;
     end
@@ -356,7 +363,7 @@ module hau_tb;
     // BACK-PRESSURE HOLD
     // res_ready stays low until the intake has been blocked for a while with records waiting,
     // which means every queue on the way is full.
-    if (hold_low) begin
+    if (hold_first && !hold_released) begin
       if (ports_open && !intake0_ready && next_record < phase_limit)
         blocked_cycles++;
       else
@@ -508,6 +515,7 @@ module hau_tb;
     rst_n = 1'b0;
     repeat (16)
       @(negedge clk);
+    $asserton(0, dut);
     rst_n = 1'b1;
     wait_closed();
     phase_limit = phase_end[0];
