@@ -32,6 +32,12 @@ run_synthesis = mkdir -p $(2) && SYNTH_OUT=$(2) SYNTH_TOP=$(1) SYNTH_SDC=$(3) SY
 SYNTH_SCRIPT := tools/synth.tcl
 
 # LAYOUT
+# Hold repair of the layout tool pads only the ends that miss the hold margin: by default it also
+# pads ends that already meet it, which in the finish partition put a hold cell on 2,600 carry
+# register inputs with 11 ps in hand (CI run of 9b44741: 9,707 hold cells, 7,050 with this).
+LAYOUT_HOLD_OPTIONS := -hold_missed_only
+export FLOW_HOLD_OPTIONS := $(LAYOUT_HOLD_OPTIONS)
+
 # $(call run_layout,SCRIPT,LOG): OpenROAD commands, in the environment that the recipe sets
 run_layout = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) -log $(2) $(1) > /dev/null \
   || { grep -E 'ERROR|Error' $(2) | tail -5; false; }
