@@ -72,21 +72,21 @@ $(B)/$(1)/place.odb: $(B)/$(1)/place.sha
 	@cat $(B)/$(1)/place.wns.txt
 place-$(1): $(B)/$(1)/place.odb
 
-$(eval $(call stamp_rule,$(B)/$(1)/cts.sha,$(B)/$(1)/place.odb $(FLOW_COMMON) $(call level_scripts,$(1)) $(cts_script_$(1)) constraints/$(1)_func.sdc,$(THREADS)))
+$(eval $(call stamp_rule,$(B)/$(1)/cts.sha,$(B)/$(1)/place.odb $(FLOW_COMMON) $(call level_scripts,$(1)) $(cts_script_$(1)) constraints/$(1)_func.sdc,$(THREADS) $(LAYOUT_HOLD_OPTIONS)))
 $(B)/$(1)/cts.odb: $(B)/$(1)/cts.sha
 	@echo "clock tree: $(1)"
 	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,$(cts_script_$(1)),$(B)/$(1)/cts.log)
 	@cat $(B)/$(1)/cts.wns.txt
 cts-$(1): $(B)/$(1)/cts.odb
 
-$(eval $(call stamp_rule,$(B)/$(1)/route.sha,$(B)/$(1)/cts.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/route.tcl constraints/$(1)_func.sdc,$(THREADS)))
+$(eval $(call stamp_rule,$(B)/$(1)/route.sha,$(B)/$(1)/cts.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/route.tcl constraints/$(1)_func.sdc,$(THREADS) $(LAYOUT_HOLD_OPTIONS)))
 $(B)/$(1)/route.odb: $(B)/$(1)/route.sha
 	@echo "routing: $(1)"
 	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/route.tcl,$(B)/$(1)/route.log)
 	@cat $(B)/$(1)/repaired_route.wns.txt
 route-$(1): $(B)/$(1)/route.odb
 
-$(eval $(call stamp_rule,$(B)/$(1)/eco.sha,$(B)/$(1)/route.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/eco.tcl constraints/$(1)_func.sdc,$(THREADS)))
+$(eval $(call stamp_rule,$(B)/$(1)/eco.sha,$(B)/$(1)/route.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/eco.tcl constraints/$(1)_func.sdc,$(THREADS) $(LAYOUT_HOLD_OPTIONS)))
 $(B)/$(1)/eco.odb: $(B)/$(1)/eco.sha
 	@echo "repair on extracted wires: $(1)"
 	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/eco.tcl,$(B)/$(1)/eco.log)
@@ -212,10 +212,12 @@ $(foreach level,$(LEVELS),$(eval $(call picture_level,$(level))))
 pictures: $(addprefix picture-,$(LEVELS))
 
 # CONTINUOUS INTEGRATION
-# The README's test command. The sign-off command judges the function at every level; the flow
-# runs at full size as far as it goes, and its placed databases are held to the constraints, the
-# floorplan and scan targets, and the RTL.
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+# The README's test command. The sign-off command judges the function at every level, with
+# coverage from the RTL freeze on; the flow runs at full size through detailed routing and the
+# hand-off views of every level. The placed databases are held to the constraints and to the
+# floorplan and scan targets, the routed ones to the layout checks below, and the routed netlists
+# are proved equal to the RTL.
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 define function_level
 function-$(1):
 	signoff run signoff/$(1).toml --only $(SIGNOFF_FUNCTION) -j 4 --out $(B)/signoff/function-$(1)
@@ -246,22 +248,24 @@ layout-check: $(addprefix layout-check-,$(LEVELS))
 # SIGN-OFF
 # Every level rebuilt to GDS and judged whole, the partitions first and one run at a time, since
 # each takes most of the machine's memory.
+# A partition's run stays in its default folder, where the top's run looks for it, and each run
+# writes its figures to runs/signoff.csv. The own checks follow on the same layouts.
 SIGNOFF_JOBS ?= 8
 define signoff_level
 signoff-$(1): views-$(1)
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(B)/so/$(1)_full
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 signoff-hau_top: signoff-hau_bank signoff-hau_finish
 signoff-hau_finish: signoff-hau_bank
 signoff: signoff-hau_top model-checks check-floorplan equivalence
+	$(MAKE) checks
 
-.PHONY: ci ci-flow ci-routed function model-checks layout-check signoff
+.PHONY: ci ci-flow function model-checks layout-check signoff
 model-checks: model-test cases-check unit latency
 # The function checks run first with the machine to themselves: under full load one mutant
 # proof of the sign-off command once found no log of its own and stopped the run.
 ci:
 	$(MAKE) -j3 function
-	$(MAKE) -j3 ci-flow EQUIV_STAGE=place
-ci-flow: model-checks place early check-floorplan check-floorplan-fault equivalence
-ci-routed: views layout-check
+	$(MAKE) -j3 ci-flow
+ci-flow: model-checks early check-floorplan check-floorplan-fault views layout-check equivalence

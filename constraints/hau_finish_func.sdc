@@ -28,13 +28,18 @@ if {![info exists ideal_port_drive]} {
 set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 430 $inputs
+# The delays carry -add_delay, so each port gets its budget once: the result pins below have their own.
+set result_inputs [get_ports res_ready]
+set result_outputs [get_ports {res_valid res_data[*]}]
+set other_inputs [delete_from_list $inputs $result_inputs]
+set other_outputs [delete_from_list [all_outputs] $result_outputs]
+set_input_delay {*}$outside -max 430 $other_inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 430 [all_outputs]
+set_output_delay {*}$outside -max 430 $other_outputs
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # RESULT PORT
 # The res_* pins meet the top's result ports through the east strip's buffers alone, so they carry
 # the top's 370 ps outside budget and 10 ps for the strip.
-set_input_delay {*}$outside -max 380 [get_ports res_ready]
-set_output_delay {*}$outside -max 380 [get_ports {res_valid res_data[*]}]
+set_input_delay {*}$outside -max 380 $result_inputs
+set_output_delay {*}$outside -max 380 $result_outputs

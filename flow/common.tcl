@@ -10,6 +10,8 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t
 
 set build $::env(FLOW_BUILD)
+# Options of the layout tool's own for hold repair, set with the tool's other settings.
+set hold_options [expr {[info exists ::env(FLOW_HOLD_OPTIONS)] ? $::env(FLOW_HOLD_OPTIONS) : {}}]
 set level $::env(FLOW_LEVEL)
 set_thread_count $::env(FLOW_THREADS)
 
@@ -70,6 +72,21 @@ proc load_constraints {} {
   read_sdc constraints/${level}_func.sdc
   source $platform/setRC.tcl
   set_dont_use $dont_use_cells
+  keep_gate_enables
+}
+
+# The RTL's clock gate enables come from registers alone, since a gate is clocked up to 170 ps
+# ahead of its registers. Repair may not rebuild the net at a gate's enable: in the finish
+# partition it once folded res_ready into the result port's gate and missed by 94 ps.
+proc keep_gate_enables {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm ENA] getNet]
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+      }
+    }
+  }
 }
 
 proc save_stage {name} {

@@ -42,7 +42,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 # The kit's hold buffers (HB*) fall under the general bar on weak cells; hold repair may use them.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 set_dont_use $hold_cells
 detailed_placement
 check_placement

@@ -19,4 +19,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # MACRO GRIDS
 # The macros' supply pins are M4 stripes; the core's M5 straps land on them.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
+# Where a level sets macro_strap_pitch, the macros get M5 straps of their own at that pitch, so
+# that each of their thin M4 supply stripes meets M5 every few microns and not once or twice.
+if {[info exists macro_strap_pitch]} {
+  add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.3
+  add_pdn_connect -grid macros -layers {M5 M6}
+}
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -12,6 +12,10 @@ set west_channel 14.0
 set macro_gap 2.16
 set macro_halo 2.0
 set row_channel_y 163.0                ;# clk and the other single pins face the row channel
+# The register files' M4 supply stripes are 8.2 um long and 0.1 um wide: with the core's M5 straps
+# at 5.4 um they met M5 once or twice, and the static drop reached 1.39% at half A's files
+# (limit 1.0%, whole sign-off run of 3a0f449). M5 straps of their own every 1.08 um.
+set macro_strap_pitch 1.08
 
 # LAYERS
 set signal_layers M2-M6
