@@ -1,5 +1,8 @@
 include = "signoff/hau_bank.limits.toml"
 design = "designs/hau_bank.json"
+# The constraint audits time each of the partition's 2,000 to 2,700 ports: the finish partition's
+# had not finished after 60 minutes in its first whole run, at the default patience of 3.
+patience = 8
 
 [files]
 synth = "build/hau_bank/synth/synth.v"

@@ -1,4 +1,4 @@
-include = "signoff/hau_top.limits.toml"
+include = ["signoff/hau_top.limits.toml", "signoff/hau_top.bumps.toml"]
 design = "designs/hau_top.json"
 
 [files]
