@@ -181,10 +181,16 @@ proc finish_bank_pins {} {
 }
 
 # Result port on the east edge of the finish partition; the top's result pins sit at the same y.
+# The port takes a band of 96 um at the middle of the edge, with res_ready and res_valid at its
+# centre. res_ready selects the load of all 336 port registers: with the port spread over the
+# whole edge it took 209 ps at SS from the pin to the farthest register (layout of df55a1a).
+set result_band 96.0
 proc finish_result_pins {} {
-  global ew_layers pin_margin finish_height
-  set names [concat res_valid res_ready [bits res_data 336]]
-  set slots [edge_slots $ew_layers $pin_margin [expr {$finish_height - $pin_margin}] [llength $names]]
+  global ew_layers finish_height result_band
+  set data [bits res_data 336]
+  set names [concat [lrange $data 0 167] res_valid res_ready [lrange $data 168 end]]
+  set low [expr {($finish_height - $result_band) / 2}]
+  set slots [edge_slots $ew_layers $low [expr {$low + $result_band}] [llength $names]]
   set pins {}
   foreach pin $names slot $slots {
     lassign $slot y layer
