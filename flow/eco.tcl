@@ -20,6 +20,35 @@ report_stage_timing route extracted
 # nets that the repair touched are routed again.
 remove_fillers
 global_route -start_incremental
+
+# PORT BUFFERS
+# Setup repair may take an input port's buffer away and leave logic on the pin (four bank ports
+# in the whole sign-off run of a539f24). Such a port gets a buffer before its loads again, and
+# the repair below keeps it.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+  set loads {}
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads [get_pins [$iterm getName /]]
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+      -buffer_name port_buffer -net_name port_buffer]
+    lappend port_buffers $buffer
+  }
+}
+puts "port buffers restored: [llength $port_buffers]"
+if {[llength $port_buffers]} {
+  set_dont_touch $port_buffers
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells

@@ -13,6 +13,10 @@ set west_channel 16.0
 set macro_channel 8.0
 set macro_gap 2.16                     ;# between stacked macros
 set macro_halo 2.0                     ;# rows kept off each macro edge
+# The macros' M4 supply stripes meet M5 straps of their own every 1.08 um: with only the core's
+# straps at 5.4 um the static drop reached 1.55% at the attribute tag SRAM (limit 1.0%, whole
+# sign-off run of a539f24).
+set macro_strap_pitch 1.08
 
 # LAYERS
 set signal_layers M2-M6
