@@ -74,6 +74,7 @@
       "+test=backpressure",
       "+test=taper",
       "+test=special",
+      "+test=lanes",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -5,7 +5,7 @@ TB_COMMON   := tb/hau_tb_pkg.sv tb/hau_tb_intake.sv tb/hau_tb_l1.sv tb/hau_tb_re
 TB_CASES     := $(wildcard tests/cases/*.hex)
 TB_PERIOD    := 0.68
 TB_RUNS      := test=workload test=gathered test=misses test=config test=reset test=backpressure \
-                test=taper test=special test=random,seed=1 test=random,seed=2
+                test=taper test=special test=lanes test=random,seed=1 test=random,seed=2
 TB_VERILATOR := $(SIM_VERILATE) --binary --timing -Wno-fatal -j 4
 
 .PHONY: bench latency

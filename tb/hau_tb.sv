@@ -245,6 +245,15 @@ module hau_tb;
         fill_delay_max = 10;
         res_ready_percent = 95;
       end
+      "lanes": begin
+        gap_percent = 10;
+        pair_percent = 60;
+        lone_lane1_percent = 10;
+        req_ready_percent = 90;
+        fill_delay_min = 0;
+        fill_delay_max = 40;
+        res_ready_percent = 90;
+      end
       "random": begin
         run_name = $sformatf("random_%0d", seed);
         gap_percent = pick(0, 40, 1);
@@ -464,6 +473,9 @@ module hau_tb;
     $display("run %s: %0d hits accepted, %0d results, %0d discarded by a reset, %0d requests, %0d fills, %0d line checks, %0d request checks, %0d cycles",
              run_name, accepted_hits, returned_hits, discarded_hits, l1_requests, l1_fills, line_checks,
              resident_checks, cycle);
+    if (lane1_alone + lane1_beside_hit + lane1_beside_config != 0)
+      $display("run %s: configurations dropped on lane 1: %0d alone, %0d beside a hit, %0d beside a configuration",
+               run_name, lane1_alone, lane1_beside_hit, lane1_beside_config);
   endtask
 
   // The window opens when the last warm-up hit has returned and closes at the result that

@@ -56,11 +56,14 @@ module hau_tb_intake
       note_accepted(records[lane0_index], 0);
     if (taken1)
       note_accepted(records[lane1_index], 1);
+    if (taken1 && !record_is_hit(records[lane1_index]))
+      note_lane1_config(taken0, records[lane0_index]);
     pending0 = intake0_valid && !taken0;
     pending1 = intake1_valid && !taken1;
 
     // NEW OFFERS
     // New records go out only when both lanes are free, so lane 0 always holds the older one.
+    // A flagged configuration goes on lane 1, beside a record alone on lane 0 or by itself.
     next = next_record;
     if (!pending0 && !pending1) begin
       intake0_valid <= 1'b0;
@@ -68,7 +71,8 @@ module hau_tb_intake
       intake0_data <= junk();
       intake1_data <= junk();
       if (enable && next < phase_limit && ($urandom % 100) >= gap_percent) begin
-        if (record_is_hit(records[next]) && ($urandom % 100) < lone_lane1_percent) begin
+        if (record_on_lane1(records[next])
+            || (record_is_hit(records[next]) && ($urandom % 100) < lone_lane1_percent)) begin
           intake1_valid <= 1'b1;
           intake1_data <= records[next];
           lane1_index <= next;
@@ -79,8 +83,9 @@ module hau_tb_intake
           lane0_index <= next;
           next++;
           // A configuration always takes the next hit beside it on lane 1.
-          if (next < phase_limit && record_is_hit(records[next])
-              && (!record_is_hit(records[next - 1]) || ($urandom % 100) < pair_percent)) begin
+          if (next < phase_limit && (record_on_lane1(records[next])
+              || (record_is_hit(records[next])
+                  && (!record_is_hit(records[next - 1]) || ($urandom % 100) < pair_percent)))) begin
             intake1_valid <= 1'b1;
             intake1_data <= records[next];
             lane1_index <= next;

@@ -3,9 +3,10 @@ package hau_tb_pkg;
 
   localparam int MAX_RECORDS   = 8192;
   localparam int MAX_PHASES    = 4;
-  localparam int MAX_OVERRIDES = 256;
+  localparam int MAX_OVERRIDES = 2048;
   localparam int OVERRIDE_W    = 560;
   localparam int ERROR_LIMIT   = 8;
+  localparam int LANE1_FLAG    = INTAKE_W - 1;   // configuration bit the unit ignores
   localparam int SEGMENT       = 0;     // kind as an index
   localparam int ATTRIBUTE     = 1;
 
@@ -33,8 +34,8 @@ package hau_tb_pkg;
   int                  reset_length [MAX_PHASES];
   int                  warmup_hits;
 
-  logic [OVERRIDE_W-1:0] overrides [MAX_OVERRIDES];
-  int                    override_count;
+  logic [FILL_DATA_W-1:0] overrides [logic [4 + LINE_ADDR_W - 1:0]];   // by {kind, line}
+  int                     override_count;
 
   // SCOREBOARD
   tag_state_t tag_state [65536];
@@ -54,6 +55,11 @@ package hau_tb_pkg;
 
   function automatic logic record_is_hit(logic [INTAKE_W-1:0] record);
     return record[IN_KIND] == 1'b0;
+  endfunction
+
+  // The case files flag a configuration that the bench must offer on lane 1.
+  function automatic logic record_on_lane1(logic [INTAKE_W-1:0] record);
+    return record[IN_KIND] == 1'b1 && record[LANE1_FLAG];
   endfunction
 
   function automatic logic [15:0] record_tag(logic [INTAKE_W-1:0] record);
@@ -90,10 +96,8 @@ package hau_tb_pkg;
 
   function automatic logic [FILL_DATA_W-1:0] line_data(logic kind, logic [LINE_ADDR_W-1:0] address);
     logic [FILL_DATA_W-1:0] data;
-    for (int i = 0; i < override_count; i++) begin
-      if (overrides[i][OVERRIDE_W-1 -: 4] == 4'(kind) && overrides[i][FILL_DATA_W +: LINE_ADDR_W] == address)
-        return overrides[i][FILL_DATA_W-1:0];
-    end
+    if (overrides.exists({4'(kind), address}))
+      return overrides[{4'(kind), address}];
     for (int word = 0; word < 16; word++)
       data[32*word +: 32] = line_word(kind, address, word);
     return data;
@@ -196,9 +200,11 @@ package hau_tb_pkg;
       scratch[i] = '1;
     $readmemh(path, scratch);
     for (int i = 0; i < MAX_OVERRIDES && scratch[i] !== '1; i++) begin
-      overrides[override_count] = scratch[i];
+      overrides[{scratch[i][OVERRIDE_W-1 -: 4], scratch[i][FILL_DATA_W +: LINE_ADDR_W]}] = scratch[i][FILL_DATA_W-1:0];
       override_count++;
     end
+    if (override_count == MAX_OVERRIDES)
+      fail($sformatf("%s holds more than %0d override lines", path, MAX_OVERRIDES - 1));
   endfunction
 
   // LINE REQUESTS AFTER AN INVALIDATE
@@ -351,6 +357,20 @@ package hau_tb_pkg;
   endfunction
 
   // SCOREBOARD UPDATES
+  // A configuration on lane 1 is dropped by the unit, so it changes nothing that the bench tracks.
+  int lane1_alone;
+  int lane1_beside_hit;
+  int lane1_beside_config;
+
+  function automatic void note_lane1_config(logic beside, logic [INTAKE_W-1:0] lane0_record);
+    if (!beside)
+      lane1_alone++;
+    else if (record_is_hit(lane0_record))
+      lane1_beside_hit++;
+    else
+      lane1_beside_config++;
+  endfunction
+
   function automatic void note_accepted(logic [INTAKE_W-1:0] record, int lane);
     logic [15:0] tag;
     accept_cycle = cycle;
@@ -449,6 +469,7 @@ package hau_tb_pkg;
     hit_count = 0;
     phase_count = 0;
     override_count = 0;
+    overrides.delete();
     warmup_hits = 0;
     for (int i = 0; i < MAX_PHASES; i++) begin
       phase_end[i] = 0;
@@ -462,6 +483,9 @@ package hau_tb_pkg;
     end
     accept_cycle = 0;
     line_checks = 0;
+    lane1_alone = 0;
+    lane1_beside_hit = 0;
+    lane1_beside_config = 0;
     resident_checks = 0;
     first_open_ordinal = 0;
     resident_line.delete();
