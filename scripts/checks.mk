@@ -219,6 +219,7 @@ $(CHECKS)/scan/chains.svh: $(CHECKS)/scan/hau_top.chains
 
 CHECK_SCAN_NETLISTS = $(foreach level,$(LEVELS),$(CHECKS)/views/$(level).v)
 $(CHECKS)/scan/netlist.f: $(CHECK_SCAN_NETLISTS) $(CHECK_MODEL_FILES) $(CHECK_CELL_MODELS) FORCE
+	@mkdir -p $(@D)
 	@printf '%s\n' $(CHECK_CELL_MODELS) $(CHECK_MODEL_FILES) $(CHECK_SCAN_NETLISTS) rtl/hau_pkg.sv scripts/scan_tb.sv > $@
 
 check-scan-shift: $(CHECKS)/scan/netlist.f $(CHECKS)/scan/chains.svh
