@@ -128,6 +128,9 @@ module hau_latency_tb;
   end
 
   // PROBES
+  // Every event is counted at the edge on which its register loads or its array writes. A
+  // register output seen high on an edge loaded on the edge before, so those probes are taken
+  // back one cycle.
   // Hit path: the intake FIFO is written on the handshake edge, the far bank of a row writes
   // its hit queue straight from hit_w_in on the edge that samples it.
   // Fill path: the fill port register loads on the handshake edge, the far bank writes its
@@ -136,73 +139,152 @@ module hau_latency_tb;
   logic                hit_far_valid [2];
   logic [HITBUS_W-1:0] hit_far_bus [2];
   logic                segment_write [2];
-  logic                west_result [2];
-  logic                finish_input [2];
+  logic                attribute_write [2];
+  logic                near_write [2];
+  logic [3:0]          bank_result;
+  logic [3:0]          finish_input;
+  logic [3:0]          hit_credit_sent;
+  logic [3:0]          hit_credit_counted;
+  logic [1:0]          park_sent;
+  logic [1:0]          park_written;
+  logic [3:0]          result_credit_sent;
+  logic [3:0]          result_credit_taken;
+  logic [3:0]          request_sent;
+  logic [3:0]          request_written;
+  logic [3:0]          request_credit_sent;
+  logic [3:0]          request_credit_taken;
+  logic                release_sent;
+  logic                release_taken;
 
-  assign hit_far_bus[0]   = dut.u_bank1.hit_w_in;
-  assign hit_far_bus[1]   = dut.u_bank3.hit_w_in;
-  assign segment_write[0] = dut.u_bank2.u_cache.g_segment_data[3].u_segment_data.we
-                            && dut.u_bank2.u_cache.g_segment_data[3].u_segment_data.ce;
-  assign segment_write[1] = dut.u_bank3.u_cache.g_segment_data[3].u_segment_data.we
-                            && dut.u_bank3.u_cache.g_segment_data[3].u_segment_data.ce;
-  assign west_result[0]   = dut.u_bank0.res_e_own_out[BR_VALID];
-  assign west_result[1]   = dut.u_bank2.res_e_own_out[BR_VALID];
-  assign finish_input[0]  = dut.u_finish.bank_fifo[0].u_fifo.input_valid_q;
-  assign finish_input[1]  = dut.u_finish.bank_fifo[2].u_fifo.input_valid_q;
+  assign hit_far_bus[0]     = dut.u_bank1.hit_w_in;
+  assign hit_far_bus[1]     = dut.u_bank3.hit_w_in;
+  assign segment_write[0]   = dut.u_bank2.u_cache.g_segment_data[3].u_segment_data.we
+                              && dut.u_bank2.u_cache.g_segment_data[3].u_segment_data.ce;
+  assign segment_write[1]   = dut.u_bank3.u_cache.g_segment_data[3].u_segment_data.we
+                              && dut.u_bank3.u_cache.g_segment_data[3].u_segment_data.ce;
+  assign attribute_write[0] = dut.u_bank2.u_cache.g_attribute_data[1].u_attribute_data.we
+                              && dut.u_bank2.u_cache.g_attribute_data[1].u_attribute_data.ce;
+  assign attribute_write[1] = dut.u_bank3.u_cache.g_attribute_data[1].u_attribute_data.we
+                              && dut.u_bank3.u_cache.g_attribute_data[1].u_attribute_data.ce;
+  assign near_write[0]      = dut.u_bank0.u_cache.g_segment_data[3].u_segment_data.we
+                              && dut.u_bank0.u_cache.g_segment_data[3].u_segment_data.ce
+                              || dut.u_bank0.u_cache.g_attribute_data[1].u_attribute_data.we
+                              && dut.u_bank0.u_cache.g_attribute_data[1].u_attribute_data.ce;
+  assign near_write[1]      = dut.u_bank1.u_cache.g_segment_data[3].u_segment_data.we
+                              && dut.u_bank1.u_cache.g_segment_data[3].u_segment_data.ce
+                              || dut.u_bank1.u_cache.g_attribute_data[1].u_attribute_data.we
+                              && dut.u_bank1.u_cache.g_attribute_data[1].u_attribute_data.ce;
+
+  assign bank_result  = {dut.u_bank3.res_e_own_out[BR_VALID], dut.u_bank2.res_e_own_out[BR_VALID],
+                         dut.u_bank1.res_e_own_out[BR_VALID], dut.u_bank0.res_e_own_out[BR_VALID]};
+  assign finish_input = {dut.u_finish.bank_fifo[3].u_fifo.input_valid_q,
+                         dut.u_finish.bank_fifo[2].u_fifo.input_valid_q,
+                         dut.u_finish.bank_fifo[1].u_fifo.input_valid_q,
+                         dut.u_finish.bank_fifo[0].u_fifo.input_valid_q};
+
+  // hit queue credits, own pulse register to the distributor's counters
+  assign hit_credit_sent    = {dut.u_bank3.u_hit_queue.credit_q, dut.u_bank2.u_hit_queue.credit_q,
+                               dut.u_bank1.u_hit_queue.credit_q, dut.u_bank0.u_hit_queue.credit_q};
+  assign hit_credit_counted = dut.u_distributor.credit_return;
+
+  // park lanes, park register to the register file write
+  assign park_sent    = {dut.u_distributor.park_lane_b[PK_VALID], dut.u_distributor.park_lane_a[PK_VALID]};
+  assign park_written = {dut.u_finish.u_park.store[1].file[0].u_file.wen,
+                         dut.u_finish.u_park.store[0].file[0].u_file.wen};
+
+  // finish FIFO credits, pulse register to the bank's credit input register
+  assign result_credit_sent  = {dut.u_finish.bank_fifo[3].u_fifo.credit,
+                                dut.u_finish.bank_fifo[2].u_fifo.credit,
+                                dut.u_finish.bank_fifo[1].u_fifo.credit,
+                                dut.u_finish.bank_fifo[0].u_fifo.credit};
+  assign result_credit_taken = {dut.u_bank3.u_dispatch.credit_return_q, dut.u_bank2.u_dispatch.credit_return_q,
+                                dut.u_bank1.u_dispatch.credit_return_q, dut.u_bank0.u_dispatch.credit_return_q};
+
+  // line requests, own request register to the request FIFO write
+  assign request_sent    = {dut.u_bank3.u_request.bus_valid_q, dut.u_bank2.u_request.bus_valid_q,
+                            dut.u_bank1.u_request.bus_valid_q, dut.u_bank0.u_request.bus_valid_q};
+  assign request_written = {dut.u_request.g_bank[3].u_fifo.write, dut.u_request.g_bank[2].u_fifo.write,
+                            dut.u_request.g_bank[1].u_fifo.write, dut.u_request.g_bank[0].u_fifo.write};
+
+  // request FIFO credits, pulse register to the bank's credit input register
+  assign request_credit_sent  = dut.u_request.credit_pulse_q;
+  assign request_credit_taken = {dut.u_bank3.u_request.credit_return_q, dut.u_bank2.u_request.credit_return_q,
+                                 dut.u_bank1.u_request.credit_return_q, dut.u_bank0.u_request.credit_return_q};
+
+  // slot release, finish release register to the allocator's release register
+  assign release_sent  = dut.u_finish.u_result.release_valid_q;
+  assign release_taken = dut.u_distributor.release_valid_q;
 
   for (genvar row = 0; row < 2; row++) begin : g_row
     assign hit_far_valid[row] = hit_far_bus[row][HB_VALID];
   end
 
   // MEASUREMENT
-  // Each path keeps the edges of its starts in order. Every path is a pipeline or an in-order
-  // queue, so the oldest start belongs to the next arrival.
-  localparam int HIT = 0;
-  localparam int FILL = 1;
-  localparam int RESULT = 2;
+  // Each channel is one wire bundle and keeps the edges of its starts in order. Every channel is
+  // a pipeline or an in-order queue, so the oldest start belongs to the next arrival.
+  localparam int HIT_ROW     = 0;    // by row, intake FIFO entry to far hit queue entry
+  localparam int FILL_SEG    = 2;    // by column, segment lines to the south banks
+  localparam int RESULT      = 4;    // by bank
+  localparam int HIT_CREDIT  = 8;    // by bank
+  localparam int PARK        = 12;   // by lane
+  localparam int FILL_ATTR   = 14;   // by column, attribute lines to the south banks
+  localparam int REQUEST     = 16;   // by bank
+  localparam int REQ_CREDIT  = 20;   // by bank
+  localparam int RES_CREDIT  = 24;   // by bank
+  localparam int RELEASE     = 28;
+  localparam int FILL_NEAR   = 29;   // by column, every line to the north banks
+  localparam int CHANNELS    = 31;
 
   localparam int DEPTH = 256;
 
-  longint starts [3][2][DEPTH];   // circular, per path and side
-  int     first [3][2];
-  int     count [3][2];
-  int     low [3];
-  int     high [3];
-  int     samples [3];
-  string  path_name [3] = '{"hit", "fill", "result"};
+  longint starts [CHANNELS][DEPTH];   // circular
+  int     first [CHANNELS];
+  int     count [CHANNELS];
+  int     low [CHANNELS];
+  int     high [CHANNELS];
+  int     samples [CHANNELS];
+  string  channel_name [CHANNELS] = '{
+    "hit north row", "hit south row", "segment fill column 0", "segment fill column 1",
+    "result bank 0", "result bank 1", "result bank 2", "result bank 3",
+    "hit credit bank 0", "hit credit bank 1", "hit credit bank 2", "hit credit bank 3",
+    "park lane A", "park lane B", "attribute fill column 0", "attribute fill column 1",
+    "request bank 0", "request bank 1", "request bank 2", "request bank 3",
+    "request credit bank 0", "request credit bank 1", "request credit bank 2", "request credit bank 3",
+    "result credit bank 0", "result credit bank 1", "result credit bank 2", "result credit bank 3",
+    "slot release", "near fill column 0", "near fill column 1"};
 
-  function automatic void note(int path, int side, logic counted);
+  function automatic void note(int channel, longint at, logic counted);
     int latency;
-    if (count[path][side] == 0) begin
-      fail($sformatf("%s arrival on side %0d without a start", path_name[path], side));
+    if (count[channel] == 0) begin
+      fail($sformatf("%s arrival without a start", channel_name[channel]));
       return;
     end
-    latency = int'(cycle - starts[path][side][first[path][side]]);
-    first[path][side] = (first[path][side] + 1) % DEPTH;
-    count[path][side]--;
+    latency = int'(at - starts[channel][first[channel]]);
+    first[channel] = (first[channel] + 1) % DEPTH;
+    count[channel]--;
     if (!counted)
       return;
-    low[path] = latency < low[path] ? latency : low[path];
-    high[path] = latency > high[path] ? latency : high[path];
-    samples[path]++;
+    low[channel] = latency < low[channel] ? latency : low[channel];
+    high[channel] = latency > high[channel] ? latency : high[channel];
+    samples[channel]++;
   endfunction
 
-  function automatic void start(int path, int side);
-    if (count[path][side] == DEPTH) begin
-      fail($sformatf("more than %0d %s starts waiting", DEPTH, path_name[path]));
+  function automatic void start(int channel, longint at);
+    if (count[channel] == DEPTH) begin
+      fail($sformatf("more than %0d %s starts waiting", DEPTH, channel_name[channel]));
       return;
     end
-    starts[path][side][(first[path][side] + count[path][side]) % DEPTH] = cycle;
-    count[path][side]++;
+    starts[channel][(first[channel] + count[channel]) % DEPTH] = at;
+    count[channel]++;
   endfunction
 
   initial begin
-    for (int path = 0; path < 3; path++) begin
-      first[path] = '{0, 0};
-      count[path] = '{0, 0};
-      low[path] = 1000;
-      high[path] = 0;
-      samples[path] = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      first[channel] = 0;
+      count[channel] = 0;
+      low[channel] = 1000;
+      high[channel] = 0;
+      samples[channel] = 0;
     end
   end
 
@@ -212,29 +294,70 @@ module hau_latency_tb;
       // hit starts, one queue per row; a configuration enters both rows
       if (intake0_valid && intake0_ready) begin
         if (record_is_hit(intake0_data)) begin
-          start(HIT, int'(intake0_data[IN_SEG_LSB + 1]));
+          start(HIT_ROW + int'(intake0_data[IN_SEG_LSB + 1]), cycle);
         end else begin
-          start(HIT, 0);
-          start(HIT, 1);
+          start(HIT_ROW, cycle);
+          start(HIT_ROW + 1, cycle);
         end
       end
       if (intake1_valid && intake1_ready && record_is_hit(intake1_data))
-        start(HIT, int'(intake1_data[IN_SEG_LSB + 1]));
+        start(HIT_ROW + int'(intake1_data[IN_SEG_LSB + 1]), cycle);
 
-      // fill starts for the south banks, segment lines only
-      if (fill_valid && fill_id[FILL_ID_W-1] && fill_id[2] == KIND_SEG)
-        start(FILL, int'(fill_id[FILL_ID_W-2]));
-
-      for (int side = 0; side < 2; side++) begin
-        if (hit_far_valid[side])
-          note(HIT, side, hit_far_bus[side][HB_CONFIG] || hit_far_bus[side][HB_COLUMN]);
-        if (segment_write[side])
-          note(FILL, side, 1'b1);
-        if (west_result[side])
-          start(RESULT, side);
-        if (finish_input[side])
-          note(RESULT, side, 1'b1);
+      // fill starts by row and column of the bank
+      if (fill_valid && fill_id[FILL_ID_W-1]) begin
+        if (fill_id[2] == KIND_SEG)
+          start(FILL_SEG + int'(fill_id[FILL_ID_W-2]), cycle);
+        else
+          start(FILL_ATTR + int'(fill_id[FILL_ID_W-2]), cycle);
       end
+      if (fill_valid && !fill_id[FILL_ID_W-1])
+        start(FILL_NEAR + int'(fill_id[FILL_ID_W-2]), cycle);
+
+      for (int row = 0; row < 2; row++) begin
+        if (hit_far_valid[row])
+          note(HIT_ROW + row, cycle, hit_far_bus[row][HB_CONFIG] || hit_far_bus[row][HB_COLUMN]);
+        if (park_sent[row])
+          start(PARK + row, cycle - 1);
+        if (park_written[row])
+          note(PARK + row, cycle, 1'b1);
+      end
+
+      for (int column = 0; column < 2; column++) begin
+        if (segment_write[column])
+          note(FILL_SEG + column, cycle, 1'b1);
+        if (attribute_write[column])
+          note(FILL_ATTR + column, cycle, 1'b1);
+        if (near_write[column])
+          note(FILL_NEAR + column, cycle, 1'b1);
+      end
+
+      for (int bank = 0; bank < 4; bank++) begin
+        if (bank_result[bank])
+          start(RESULT + bank, cycle - 1);
+        if (finish_input[bank])
+          note(RESULT + bank, cycle - 1, 1'b1);
+        if (hit_credit_sent[bank])
+          start(HIT_CREDIT + bank, cycle - 1);
+        if (hit_credit_counted[bank])
+          note(HIT_CREDIT + bank, cycle, 1'b1);
+        if (result_credit_sent[bank])
+          start(RES_CREDIT + bank, cycle - 1);
+        if (result_credit_taken[bank])
+          note(RES_CREDIT + bank, cycle - 1, 1'b1);
+        if (request_sent[bank])
+          start(REQUEST + bank, cycle - 1);
+        if (request_written[bank])
+          note(REQUEST + bank, cycle, 1'b1);
+        if (request_credit_sent[bank])
+          start(REQ_CREDIT + bank, cycle - 1);
+        if (request_credit_taken[bank])
+          note(REQ_CREDIT + bank, cycle - 1, 1'b1);
+      end
+
+      if (release_sent)
+        start(RELEASE, cycle - 1);
+      if (release_taken)
+        note(RELEASE, cycle - 1, 1'b1);
     end
 
     // models, stepped in the same order as in the main bench
@@ -249,28 +372,112 @@ module hau_latency_tb;
   end
 
   // REPORT
-  task automatic report();
-    int limit [3];
-    string what [3];
-    limit = '{HIT_LIMIT, FILL_LIMIT, RESULT_LIMIT};
-    what = '{"intake FIFO entry to far bank hit queue entry",
-             "fill port register to far segment SRAM write",
-             "west bank result register to finish input register"};
-    for (int path = 0; path < 3; path++) begin
-      if (samples[path] == 0) begin
-        fail($sformatf("no %s samples", path_name[path]));
-        continue;
+  // The first three lines are the specification's fixed latencies, held to their limits. Every
+  // line after them is one bus of the bus plan, held to exactly the plan's latency. A miss is
+  // listed where it is found and raised as one $error at the end, because the simulator stops
+  // at the first $error and the lines after it would be lost.
+  function automatic logic [CHANNELS-1:0] pick(int channel, int width);
+    logic [CHANNELS-1:0] channels;
+    channels = '0;
+    for (int index = channel; index < channel + width; index++)
+      channels[index] = 1'b1;
+    return channels;
+  endfunction
+
+  function automatic void report_line(string what, logic [CHANNELS-1:0] channels, int plan, int limit);
+    int    line_low;
+    int    line_high;
+    int    line_samples;
+    string bounds;
+    string unit;
+
+    line_low = 1000;
+    line_high = 0;
+    line_samples = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (channels[channel] && samples[channel] != 0) begin
+        line_low = low[channel] < line_low ? low[channel] : line_low;
+        line_high = high[channel] > line_high ? high[channel] : line_high;
+        line_samples += samples[channel];
       end
-      $display("LATENCY %s: %0d cycles (%0d to %0d over %0d samples, limit %0d)", what[path], high[path],
-               low[path], high[path], samples[path], limit[path]);
-      if (high[path] > limit[path])
-        fail($sformatf("%s path takes %0d cycles, limit %0d", path_name[path], high[path], limit[path]));
     end
+    if (line_samples == 0) begin
+      fail($sformatf("no samples for %s", what));
+      return;
+    end
+
+    bounds = "";
+    if (plan != 0)
+      bounds = $sformatf(", plan %0d", plan);
+    if (limit != 0)
+      bounds = $sformatf("%s, limit %0d", bounds, limit);
+    unit = line_high == 1 ? "cycle" : "cycles";
+    $display("LATENCY %s: %0d %s (%0d to %0d over %0d samples%s)", what, line_high, unit, line_low,
+             line_high, line_samples, bounds);
+
+    if (plan != 0 && (line_low != plan || line_high != plan))
+      fail($sformatf("%s takes %0d to %0d cycles, plan %0d", what, line_low, line_high, plan));
+    if (limit != 0 && line_high > limit)
+      fail($sformatf("%s takes %0d cycles, limit %0d", what, line_high, limit));
+  endfunction
+
+  task automatic report();
+    // every channel must have run and drained
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (samples[channel] == 0)
+        fail($sformatf("no %s samples", channel_name[channel]));
+      if (count[channel] != 0)
+        fail($sformatf("%0d %s starts without an arrival", count[channel], channel_name[channel]));
+    end
+
+    // specification limits
+    report_line("intake FIFO entry to far bank hit queue entry", pick(HIT_ROW, 2), 0, HIT_LIMIT);
+    report_line("fill port register to far segment SRAM write", pick(FILL_SEG, 2), 0, FILL_LIMIT);
+    report_line("west bank result register to finish input register",
+                pick(RESULT + 0, 1) | pick(RESULT + 2, 1), 0, RESULT_LIMIT);
+
+    // bus plan, west to east
+    report_line("hit, north row, intake FIFO entry to u_bank1 hit queue entry", pick(HIT_ROW, 1), 3, HIT_LIMIT);
+    report_line("hit, south row, intake FIFO entry to u_bank3 hit queue entry", pick(HIT_ROW + 1, 1), 3,
+                HIT_LIMIT);
+    report_line("park lane A, park register to register file write", pick(PARK, 1), 4, 0);
+    report_line("park lane B, park register to register file write", pick(PARK + 1, 1), 4, 0);
+    report_line("result of a west bank, own result register to finish input register",
+                pick(RESULT + 0, 1) | pick(RESULT + 2, 1), 2, RESULT_LIMIT);
+    report_line("result of an east bank, own result register to finish input register",
+                pick(RESULT + 1, 1) | pick(RESULT + 3, 1), 1, RESULT_LIMIT);
+
+    // bus plan, east to west
+    report_line("hit credit from a west bank, own credit register to distributor counter",
+                pick(HIT_CREDIT + 0, 1) | pick(HIT_CREDIT + 2, 1), 1, 0);
+    report_line("hit credit from an east bank, own credit register to distributor counter",
+                pick(HIT_CREDIT + 1, 1) | pick(HIT_CREDIT + 3, 1), 2, 0);
+    report_line("result credit to a west bank, finish credit register to bank credit register",
+                pick(RES_CREDIT + 0, 1) | pick(RES_CREDIT + 2, 1), 2, 0);
+    report_line("result credit to an east bank, finish credit register to bank credit register",
+                pick(RES_CREDIT + 1, 1) | pick(RES_CREDIT + 3, 1), 1, 0);
+    report_line("slot release, finish release register to allocator release register", pick(RELEASE, 1), 3, 0);
+
+    // bus plan, north to south
+    report_line("fill, fill port register to north bank SRAM write", pick(FILL_NEAR, 2), 2, 0);
+    report_line("fill, fill port register to south bank segment SRAM write", pick(FILL_SEG, 2), 3, FILL_LIMIT);
+    report_line("fill, fill port register to south bank attribute SRAM write", pick(FILL_ATTR, 2), 3, 0);
+    report_line("request credit to a north bank, credit register to bank credit register",
+                pick(REQ_CREDIT, 2), 1, 0);
+    report_line("request credit to a south bank, credit register to bank credit register",
+                pick(REQ_CREDIT + 2, 2), 2, 0);
+
+    // bus plan, south to north
+    report_line("line request from a north bank, own request register to request FIFO write",
+                pick(REQUEST, 2), 1, 0);
+    report_line("line request from a south bank, own request register to request FIFO write",
+                pick(REQUEST + 2, 2), 2, 0);
+
     if (errors == 0) begin
       $display("LATENCY PASS");
     end else begin
       $display("LATENCY FAIL");
-      $error("latency bench failed with %0d errors", errors);
+      $error("latency bench failed with %0d errors, listed above", errors);
     end
     $finish;
   endtask
