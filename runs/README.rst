@@ -27,4 +27,7 @@ hau_bank, CI            9b44741 final        +1.4      0         +8.3      not r
 hau_finish, CI          9b44741 placement    -17.9     -681      not run   not run  not run 17,529 um2   ``placement.rst``
 hau_finish, CI          9b44741 final        -12.1     -1,240    +8.1      not read 0       see record   ``placement.rst``
 hau_top, CI             9b44741 placement    +38.6     0         not run   not run  not run see record   ``placement.rst``
+hau_bank, whole run     77b0ddd sign-off     -0.7      -0.8      +0.7      0        0       9,808 um2    ``signoff.rst``
+hau_finish, whole run   77b0ddd sign-off     met       0         met       0        not run 16,265 um2   ``signoff.rst``
+hau_top, CI trial       77b0ddd sign-off     -3.0      -4.1      +1.9      0        not run 3,398 um2    ``signoff.rst``
 ======================= ======= ============ ========= ========= ========= ======== ======= ============ ============================

@@ -7,7 +7,7 @@ credit-based fills), rebuilds the hit point and normal in the finish partition, 
 record per hit, out of order by tag. It is built in ASAP7 at 1.47 GHz (680 ps) as three levels:
 `hau_bank` (one layout placed four times), `hau_finish` and `hau_top`.
 
-![hau_top after routing](runs/hau_top_route.png)
+![hau_top after routing](runs/hau_top_final.png)
 
 The specification is `doc/plan.rst` with `doc/interface.rst`; the review table is
 `doc/design_review.rst`, the bus plan `doc/bus_plan.rst` and the notes for chip integration
@@ -15,65 +15,70 @@ The specification is `doc/plan.rst` with `doc/interface.rst`; the review table i
 
 ## Targets and results
 
-Flow figures come from a CI run (`make ci`, clean clone) of commit 9b44741; bench, mutant and coverage
-figures from the sign-off command at 58322e1 and that CI run; routed figures are the flow's own
-extraction, and rows marked "earlier layout" come from the layouts of 58b04d0. Records are in `runs/`. Nothing here is signed off.
+Layout figures come from the layouts of commit 77b0ddd, built by `make views` and byte-identical
+to those of a CI trial of the same commit (`runs/signoff.rst`). Sign-off figures come from the whole
+run of the bank, the incomplete whole run of the finish partition and the layout checks of the top
+(`runs/signoff.rst`); own-check figures from `make checks` on those layouts. Nothing here is signed
+off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| spread hits | at least 666 per kcycle | 667 (667 at seeds 1 to 12) | bench `+test=workload`, `runs/mutants.rst` |
-| gathered hits | at least 166 per kcycle | 167 | bench `+test=gathered` |
-| intake port to far bank queue | at most 4 cycles | 3 | `make latency` |
-| fill port to far segment SRAM write | at most 5 cycles | 3 | `make latency` |
-| bank result register to finish input | at most 4 cycles | 2 | `make latency` |
-| bank cells (LERP_LANES = 4) | about 58,000 | 49,916 synthesized | `runs/sizing.rst` |
-| finish cells | about 70,000 | 82,649 synthesized | `runs/sizing.rst` |
-| top cells of its own | about 30,000 | 15,773 synthesized | `runs/sizing.rst` |
-| placed setup slack at SS, bank | no worse than -34 ps | +33.8 ps | `runs/placement.rst` |
-| placed setup slack at SS, finish | no worse than -34 ps | -17.9 ps | `runs/placement.rst` |
-| placed setup slack at SS, top | no worse than -34 ps | +38.6 ps | `runs/placement.rst` |
-| utilization at placement, bank / finish | 62% / 64% | 60.6% / 62.9% | `make check-floorplan` |
-| routed setup / hold at SS / FF, bank | 0 / 0 | +1.4 / +8.3 ps | `make views`, `runs/placement.rst` |
-| routed setup / hold at SS / FF, finish | 0 / 0 | -12.1 / +8.1 ps | `runs/placement.rst` |
-| mutants, all / control | 26 of 30 / 14 of 20 | bank 28 / 20, finish 27 / 20, top 29 / 17 | `runs/mutants.rst` |
-| coverage, lines and branches | 90% | 100% at every level | `runs/mutants.rst` |
-| scan chains | at most 2,000 flops each | bank 885, finish 1,491, top 846 | `make checks` |
-| clock insertion from the corner pin | at most 650 ps | 580.9 ps (earlier layout) | `runs/routing.rst` |
-| skew across both levels | at most 120 ps | 191.5 ps at SS (earlier layout) | `runs/routing.rst` |
-| hold buffers | under 7% of cell area | bank 9.3%, finish 11.2% (earlier layout) | `make checks` |
-| SLVT share | at most 35% of cells | 13.3% bank, 9.8% finish | `make checks` |
-| IR drop, DRC, LVS, whole sign-off | see the limits | partial runs only | `runs/routing.rst` |
+| spread hits | at least 666 per kcycle | 667 | bank whole run, bench `+test=workload` |
+| gathered hits | at least 166 per kcycle | 167 | bank whole run, bench `+test=gathered` |
+| intake port to far bank queue | at most 4 cycles | 3 | `make latency` at e99125d |
+| fill port to far segment SRAM write | at most 5 cycles | 3 | `make latency` at e99125d |
+| bank result register to finish input | at most 4 cycles | 2 | `make latency` at e99125d |
+| bus latencies of the bus plan | as planned | all 21 as planned | `make latency` at e99125d |
+| setup / hold, bank | 0 / 0 | -0.66 / +0.7 ps | bank whole run |
+| setup / hold, finish | 0 / 0 | met / met | finish whole run (incomplete) |
+| setup / hold, top | 0 / 0 | -3.0 / +1.9 ps | top layout checks, CI trial |
+| flat timing, both levels | 0 / 0 | setup +9.6 ps SS, hold -8.7 ps FF | `make checks` |
+| clock insertion from the corner pin | at most 650 ps | 570.0 ps SS | `make checks` |
+| skew across both levels | at most 120 ps | 71.1 ps SS, 48.2 ps FF | `make checks` |
+| hold buffers | under 7% of cell area | bank 1.89%, finish 3.01%, top 7.83% | `make checks` |
+| SLVT share | at most 35% of cells | bank 17.6%, finish 13.3%, top 15.8% | `make checks` |
+| utilization after routing | bank 62%, finish 64% | 61.8%, 65.7% | `make checks` |
+| static IR drop, bank | 1.0% | 0.79% | bank whole run |
+| power, bank workload | no limit | 89.2 mW | bank whole run |
+| mutants, all / control | 26 of 30 / 14 of 20 | bank 96.7% / 100% | bank whole run, `runs/mutants.rst` |
+| coverage, lines and branches | 90% | 100% at every level | whole runs |
+| scan chains | at most 2,000 flops each | bank 873, finish 1,594, top 846; shift passes | `make checks` |
+| DRC, LVS, bank | clean | clean | bank whole run |
 
 ## Status
+
+RTL freeze: the RTL is frozen at commit 58322e1, the last commit that changed `rtl/`. The whole
+runs and own checks of 77b0ddd call for no RTL change. From here on every RTL change needs a reason
+from a report, a review or a failing test, given in its commit message.
 
 Closed:
 
 - Specification, interface, bus plan with partition port budgets, review table (R1 to R15).
-- Murphi models of the line protocol and the bank pipeline (`make model`, outside CI).
-- Reference model and generated cases; RTL of every level at full size; the testbench passes all
-  ten runs at every level under the sign-off command, with mutants and 100% coverage.
-- Synthesis, floorplan, power grid, scan and placement at every level within the placed timing
-  target; equivalence of the placed netlists with the RTL; the floorplan and scan check.
-- The project's own checks (flat timing, insertion and skew, hold buffers, SLVT and utilization,
-  four-state and scan-shift simulation, latencies), each shown to fail on a planted input.
+- Reference model, generated cases, RTL of every level at full size; the testbench's 11 runs pass
+  at every level under the sign-off command, with mutants and 100% coverage.
+- Synthesis, scan, floorplan, power grid, placement, clock trees, routing, GDS and hand-off views
+  at every level, with no router marker; equivalence of the routed netlists with the RTL.
+- The bank's whole sign-off run, with only 0.66 ps of setup open.
+- Own checks of insertion and skew, SLVT share, four-state simulation, scan shift and latencies.
 
-Open (the sign-off command's misses and the own checks' misses are listed in `signoff/pending`):
+Open (every miss stands in `signoff/pending` with its figure):
 
-- Every level has been routed to GDS with no router marker on an earlier RTL; the whole sign-off
-  runs are partial and fail on slack, IR drop in the finish partition, hold-buffer area and
-  cross-level skew (`runs/routing.rst`). CI runs the flow through placement of the top; `make views`
-  and `make signoff` take every level further.
-- RTL freeze is not declared.
+- Setup -0.66 ps in the bank and -3.0 ps at the top's `res_ready`.
+- The finish partition's whole run was cut short by lack of memory, and the top's whole run has
+  not completed on these layouts.
+- Flat hold at FF -8.7 ps on the fill port, the top's hold buffers at 7.83% and the finish
+  utilization at 65.7%.
 
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`). It runs the sign-off command's function checks at
-every level (`signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`), then the model and
-unit checks, the latency bench, and the flow at full size: both partitions through routing and
-their views, the top through placement on them, with `signoff run --early` at every level, the
-floorplan and scan check (and its planted-fault test) and equivalence of the placed netlists with
-the RTL. `make checks` runs the project's own checks; `make signoff` rebuilds every level to GDS
-and runs the sign-off command in full.
+every level, coverage included, then the model and unit checks, the latency bench, and the flow at
+full size: every level through detailed routing, GDS and its views, with `signoff run --early` at
+every level, the floorplan and scan check (and its planted-fault test), the sign-off command's
+macro, grid, routing, parasitics and slack checks on each routed level, where any miss that
+`signoff/pending` does not list fails, and equivalence of the routed netlists with the RTL. A CI
+trial of 77b0ddd took 57 minutes. `make checks` runs the project's own checks; `make signoff`
+rebuilds every level to GDS and runs the sign-off command in full, then the own checks.
 
 The project needs the installed `signoff` command (the project's sign-off), the team's synthesis,
 layout, simulation and equivalence tools listed in `tools/README.rst`, OpenROAD, Verilator, Python 3,
