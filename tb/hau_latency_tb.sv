@@ -222,18 +222,18 @@ module hau_latency_tb;
   // MEASUREMENT
   // Each channel is one wire bundle and keeps the edges of its starts in order. Every channel is
   // a pipeline or an in-order queue, so the oldest start belongs to the next arrival.
-  localparam int HIT_ROW     = 0;    // by row, intake FIFO entry to far hit queue entry
-  localparam int FILL_SEG    = 2;    // by column, segment lines to the south banks
-  localparam int RESULT      = 4;    // by bank
-  localparam int HIT_CREDIT  = 8;    // by bank
-  localparam int PARK        = 12;   // by lane
-  localparam int FILL_ATTR   = 14;   // by column, attribute lines to the south banks
-  localparam int REQUEST     = 16;   // by bank
-  localparam int REQ_CREDIT  = 20;   // by bank
-  localparam int RES_CREDIT  = 24;   // by bank
-  localparam int RELEASE     = 28;
-  localparam int FILL_NEAR   = 29;   // by column, every line to the north banks
-  localparam int CHANNELS    = 31;
+  localparam int HIT_ROW        = 0;  // by row, intake FIFO entry to far hit queue entry
+  localparam int FILL_SEGMENT   = 2;  // by column, segment lines to the south banks
+  localparam int RESULT         = 4;  // by bank
+  localparam int HIT_CREDIT     = 8;  // by bank
+  localparam int PARK           = 12; // by lane
+  localparam int FILL_ATTRIBUTE = 14; // by column, attribute lines to the south banks
+  localparam int REQUEST        = 16; // by bank
+  localparam int REQUEST_CREDIT = 20; // by bank
+  localparam int RESULT_CREDIT  = 24; // by bank
+  localparam int RELEASE        = 28;
+  localparam int FILL_NEAR      = 29; // by column, every line to the north banks
+  localparam int CHANNELS       = 31;
 
   localparam int DEPTH = 256;
 
@@ -306,9 +306,9 @@ module hau_latency_tb;
       // fill starts by row and column of the bank
       if (fill_valid && fill_id[FILL_ID_W-1]) begin
         if (fill_id[2] == KIND_SEG)
-          start(FILL_SEG + int'(fill_id[FILL_ID_W-2]), cycle);
+          start(FILL_SEGMENT + int'(fill_id[FILL_ID_W-2]), cycle);
         else
-          start(FILL_ATTR + int'(fill_id[FILL_ID_W-2]), cycle);
+          start(FILL_ATTRIBUTE + int'(fill_id[FILL_ID_W-2]), cycle);
       end
       if (fill_valid && !fill_id[FILL_ID_W-1])
         start(FILL_NEAR + int'(fill_id[FILL_ID_W-2]), cycle);
@@ -324,9 +324,9 @@ module hau_latency_tb;
 
       for (int column = 0; column < 2; column++) begin
         if (segment_write[column])
-          note(FILL_SEG + column, cycle, 1'b1);
+          note(FILL_SEGMENT + column, cycle, 1'b1);
         if (attribute_write[column])
-          note(FILL_ATTR + column, cycle, 1'b1);
+          note(FILL_ATTRIBUTE + column, cycle, 1'b1);
         if (near_write[column])
           note(FILL_NEAR + column, cycle, 1'b1);
       end
@@ -341,17 +341,17 @@ module hau_latency_tb;
         if (hit_credit_counted[bank])
           note(HIT_CREDIT + bank, cycle, 1'b1);
         if (result_credit_sent[bank])
-          start(RES_CREDIT + bank, cycle - 1);
+          start(RESULT_CREDIT + bank, cycle - 1);
         if (result_credit_taken[bank])
-          note(RES_CREDIT + bank, cycle - 1, 1'b1);
+          note(RESULT_CREDIT + bank, cycle - 1, 1'b1);
         if (request_sent[bank])
           start(REQUEST + bank, cycle - 1);
         if (request_written[bank])
           note(REQUEST + bank, cycle, 1'b1);
         if (request_credit_sent[bank])
-          start(REQ_CREDIT + bank, cycle - 1);
+          start(REQUEST_CREDIT + bank, cycle - 1);
         if (request_credit_taken[bank])
-          note(REQ_CREDIT + bank, cycle - 1, 1'b1);
+          note(REQUEST_CREDIT + bank, cycle - 1, 1'b1);
       end
 
       if (release_sent)
@@ -432,7 +432,7 @@ module hau_latency_tb;
 
     // specification limits
     report_line("intake FIFO entry to far bank hit queue entry", pick(HIT_ROW, 2), 0, HIT_LIMIT);
-    report_line("fill port register to far segment SRAM write", pick(FILL_SEG, 2), 0, FILL_LIMIT);
+    report_line("fill port register to far segment SRAM write", pick(FILL_SEGMENT, 2), 0, FILL_LIMIT);
     report_line("west bank result register to finish input register",
                 pick(RESULT + 0, 1) | pick(RESULT + 2, 1), 0, RESULT_LIMIT);
 
@@ -453,19 +453,19 @@ module hau_latency_tb;
     report_line("hit credit from an east bank, own credit register to distributor counter",
                 pick(HIT_CREDIT + 1, 1) | pick(HIT_CREDIT + 3, 1), 2, 0);
     report_line("result credit to a west bank, finish credit register to bank credit register",
-                pick(RES_CREDIT + 0, 1) | pick(RES_CREDIT + 2, 1), 2, 0);
+                pick(RESULT_CREDIT + 0, 1) | pick(RESULT_CREDIT + 2, 1), 2, 0);
     report_line("result credit to an east bank, finish credit register to bank credit register",
-                pick(RES_CREDIT + 1, 1) | pick(RES_CREDIT + 3, 1), 1, 0);
+                pick(RESULT_CREDIT + 1, 1) | pick(RESULT_CREDIT + 3, 1), 1, 0);
     report_line("slot release, finish release register to allocator release register", pick(RELEASE, 1), 3, 0);
 
     // bus plan, north to south
     report_line("fill, fill port register to north bank SRAM write", pick(FILL_NEAR, 2), 2, 0);
-    report_line("fill, fill port register to south bank segment SRAM write", pick(FILL_SEG, 2), 3, FILL_LIMIT);
-    report_line("fill, fill port register to south bank attribute SRAM write", pick(FILL_ATTR, 2), 3, 0);
+    report_line("fill, fill port register to south bank segment SRAM write", pick(FILL_SEGMENT, 2), 3, FILL_LIMIT);
+    report_line("fill, fill port register to south bank attribute SRAM write", pick(FILL_ATTRIBUTE, 2), 3, 0);
     report_line("request credit to a north bank, credit register to bank credit register",
-                pick(REQ_CREDIT, 2), 1, 0);
+                pick(REQUEST_CREDIT, 2), 1, 0);
     report_line("request credit to a south bank, credit register to bank credit register",
-                pick(REQ_CREDIT + 2, 2), 2, 0);
+                pick(REQUEST_CREDIT + 2, 2), 2, 0);
 
     // bus plan, south to north
     report_line("line request from a north bank, own request register to request FIFO write",
