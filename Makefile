@@ -11,7 +11,7 @@ B := build
 -include tests/unit/unit.mk
 -include scripts/checks.mk
 
-.PHONY: all synth floorplan place cts route eco final gds abstract views early check-floorplan check-floorplan-fault equivalence sizing pictures FORCE
+.PHONY: all synth floorplan place cts route eco final gds bus-layers abstract views early check-floorplan check-floorplan-fault equivalence sizing pictures FORCE
 all: views
 
 # CONTENT STAMPS
@@ -125,6 +125,18 @@ gds-$(1): $(B)/$(1)/final.gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_level,$(level))))
 gds: $(addprefix gds-,$(LEVELS))
+
+# BUS LAYERS
+# Layers, repeaters and feedthrough partitions of every bus of the bus plan on the routed top. It
+# reads the top's final DEF as it stands and never runs the flow.
+BUS_LAYER_LEFS := $(GDS_LEFS) $(foreach p,$(PARTITIONS),$(B)/$(p)/abstract/$(p).lef)
+$(eval $(call check_stamp,$(CHECKS)/stamps/hau_top.final_def.sha,$(B)/hau_top/final.def $(BUS_LAYER_LEFS)))
+$(B)/hau_top/bus_layers.txt: $(CHECKS)/stamps/hau_top.final_def.sha scripts/bus_layers.py
+	@python3 scripts/bus_layers.py $(B)/hau_top/final.def $(addprefix --lef ,$(BUS_LAYER_LEFS)) > $@.new \
+	  || { rm -f $@.new; false; }
+	@mv $@.new $@
+	@sed '/^$$/q' $@
+bus-layers: $(B)/hau_top/bus_layers.txt
 
 # ABSTRACTS AND HAND-OFF VIEWS
 # LEF from the routed level, and one Liberty view per corner on its extracted parasitics, each

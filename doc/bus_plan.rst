@@ -26,47 +26,88 @@ fill, line request and request credits                             north-south  
 Buses
 -----
 
-Latencies are register stages counted from the first register of the bus. The three that the
-specification limits were measured by the latency bench on the RTL, without contention, and are
-marked *measured*. The others follow from the register stages of the RTL.
+Latencies are register stages counted from the first register of the bus, without contention.
+The latency bench (``make latency``) measured every one of them on the RTL of commit 297e785. It
+holds each to the count given here and the three that the specification limits also to their
+limits. The layers and feedthroughs are those of the top-level wires in the routed top of commit
+77b0ddd, as ``make bus-layers`` reports them.
 
-==========================  =====  ======================================  ==================  =====================
-bus                         bits   path and stations                       feedthrough         latency
-==========================  =====  ======================================  ==================  =====================
-hit, north row              103    row bus register (west strip),          ``u_bank0``         intake FIFO entry to
-                                   queue of ``u_bank0``, its station,                          far queue 3, limit 4
-                                   queue of ``u_bank1``                                        (*measured*)
-hit, south row              103    the same through ``u_bank2``            ``u_bank2``         the same
-                                   to ``u_bank3``
-hit credits, per row        2      own credit pulse register of each       ``u_bank0``,        1 from the west bank,
-                                   bank, station of the west bank,         ``u_bank2``         2 from the east bank
-                                   distributor
-park lane A                 248    park register (west strip), stations    ``u_bank0``,        register file write
-                                   of ``u_bank0`` and ``u_bank1``,         ``u_bank1``         4 after the park
-                                   finish input register, register file                        register
-park lane B                 248    the same through ``u_bank2`` and        ``u_bank2``,        4
-                                   ``u_bank3``                             ``u_bank3``
-result of a west bank       264    own result register of ``u_bank0``      ``u_bank1``,        result register to
-                                   (``u_bank2``), station of ``u_bank1``   ``u_bank3``         finish input 2,
-                                   (``u_bank3``), finish input register                        limit 4 (*measured*)
-result of an east bank      264    own result register, finish input                           1, limit 4
-                                   register
-result credits, per row     2      finish credit pulse registers,          ``u_bank1``,        1 to the east bank,
-                                   station of the east bank                ``u_bank3``         2 to the west bank
-fill                        518    fill port register (north strip),       ``u_bank0``,        fill port register to
-                                   stations of ``u_bank0`` and             ``u_bank1``         far segment SRAM
-                                   ``u_bank1``, stations of ``u_bank2``                        write 3, limit 5
-                                   and ``u_bank3``                                             (*measured*)
-line request, per column    49     own request register of ``u_bank2``     ``u_bank0``,        1 from a north bank,
-                                   (``u_bank3``), station of ``u_bank0``   ``u_bank1``         2 from a south bank,
-                                   (``u_bank1``), request FIFO (north                          to the request FIFO
-                                   strip)
-request credits, per        2      request FIFO pop (north strip),         ``u_bank0``,        1 to a north bank,
-column                             station of the north bank               ``u_bank1``         2 to a south bank
-slot release                8      release register (finish), stations     ``u_bank1``,        3 to the allocator
-                                   of ``u_bank1`` and ``u_bank0``,         ``u_bank0``
-                                   slot allocator (west strip)
-==========================  =====  ======================================  ==================  =====================
+========================  ====  =====================================  ============  ================  =====================
+bus                       bits  path and stations                      feedthrough   routed layers     latency (*measured*)
+========================  ====  =====================================  ============  ================  =====================
+hit, north row            103   row bus register (west strip),         ``u_bank0``   M4 and M6 across  intake FIFO entry to
+                                queue of ``u_bank0``, its station,                   the channel, M2   far queue 3, limit 4
+                                queue of ``u_bank1``                                 to M7 in the
+                                                                                     west strip
+hit, south row            103   the same through ``u_bank2``           ``u_bank2``   the same          3, limit 4
+                                to ``u_bank3``
+hit credits, per row      2     own credit pulse register of each      ``u_bank0``,  M4 and M6 across  1 from the west bank,
+                                bank, station of the west bank,        ``u_bank2``   the channel, M2   2 from the east bank
+                                distributor                                          to M7 in the
+                                                                                     west strip
+park lane A               248   park register (west strip), stations   ``u_bank0``,  M4 and M6 across  register file write
+                                of ``u_bank0`` and ``u_bank1``,        ``u_bank1``   the channels, M2  4 after the park
+                                finish input register, register file                 to M7 in the      register
+                                                                                     west strip
+park lane B               248   the same through ``u_bank2`` and       ``u_bank2``,  the same          4
+                                ``u_bank3``                            ``u_bank3``
+result of a west bank     264   own result register of ``u_bank0``     ``u_bank1``,  M4 and M6 across  result register to
+                                (``u_bank2``), station of ``u_bank1``  ``u_bank3``   both channels     finish input 2,
+                                (``u_bank3``), finish input register                                   limit 4
+result of an east bank    264   own result register, finish input                    M4 and M6 across  1, limit 4
+                                register                                             the channel
+result credits, per row   2     finish credit pulse registers,         ``u_bank1``,  M4 and M6 across  1 to the east bank,
+                                station of the east bank               ``u_bank3``   the channels      2 to the west bank
+fill                      518   fill port register (north strip),      ``u_bank0``,  M5 across the     fill port register to
+                                stations of ``u_bank0`` and            ``u_bank1``   row channel, M2   SRAM write 2 in a
+                                ``u_bank1``, stations of ``u_bank2``                 to M7 in the      north bank, 3 in a
+                                and ``u_bank3``                                      north strip       south bank, limit 5
+line request, per column  49    own request register of ``u_bank2``    ``u_bank0``,  M5 across the     1 from a north bank,
+                                (``u_bank3``), station of ``u_bank0``  ``u_bank1``   row channel, M2   2 from a south bank,
+                                (``u_bank1``), request FIFO (north                   to M7 in the      to the request FIFO
+                                strip)                                               north strip
+request credits, per      2     request FIFO pop (north strip),        ``u_bank0``,  the same          1 to a north bank,
+column                          station of the north bank              ``u_bank1``                     2 to a south bank
+slot release              8     release register (finish), stations    ``u_bank1``,  M4 and M6 across  3 to the allocator
+                                of ``u_bank1`` and ``u_bank0``,        ``u_bank0``   the channels, M3
+                                slot allocator (west strip)                          to M6 in the
+                                                                                     west strip
+========================  ====  =====================================  ============  ================  =====================
+
+In the routed top every bus enters and leaves exactly the partitions listed as its feedthroughs,
+and no top-level wire of any bus runs over a partition. In the strips the buses use the signal
+layers M2 to M7, because they spread there from their port registers to the pin rows.
+
+The channel crossings are not all straight wires. The layout's repair steps placed repeaters in the
+channels, and where they did, the wires also use M2 and M3 to reach the repeater pins. Some
+north-south bits also cross the row channel on M3 or M7 beside M5. The table gives the repeaters
+that the layout inserted on each bus (*measured*, ``make bus-layers`` on the routed top of commit
+77b0ddd).
+
+=============================  ===========  =========
+bus                            in channels  in strips
+=============================  ===========  =========
+hit, north row                 18           234
+hit, south row                 19           143
+hit credits, both rows         0            4
+park lane A                    58           88
+park lane B                    56           952
+result of ``u_bank0``          130
+result of ``u_bank2``          149
+result of ``u_bank1``          2
+result of ``u_bank3``          26
+result credits, both rows      0
+fill                           246          2,920
+line request, west column      36           127
+line request, east column      36           260
+request credits, both columns  0            9
+slot release                   14           0
+=============================  ===========  =========
+
+Besides these, synthesis takes every bit that a register of the top drives into a partition from
+the register's inverted output through one inverter. The same run counts 102 such inverters on
+each hit bus, 247 on each park lane, 518 on the fill bus and 2 on the request credits of each
+column.
 
 The fill port register fans out in the north strip straight to ``fill_n_in`` of both north banks.
 Every bank registers ``fill_n_in`` twice on the same edge. One station register drives the SRAM
