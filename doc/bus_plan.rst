@@ -152,6 +152,8 @@ port. A bus whose channel wire and skew would exceed 200 ps gets another station
 about 10 um and a pin mismatch of at most 20 ps none does (*plan estimate*), and flat timing across
 both levels checks the sum. The finish partition's ``res_*`` pins are the exception: they meet the
 top's result ports through the east strip's buffers alone, so they carry the top's 370 ps external
-budget and 10 ps for the strip, 380 ps in all. The top ports carry the external budgets given in the integration
+budget and 10 ps for the strip, 380 ps in all. ``res_ready`` gets 20 ps for the strip, 390 ps in
+all, since the routed top of 77b0ddd took 13 ps from its port to the partition's pin and missed
+setup there by 3.0 ps. The top ports carry the external budgets given in the integration
 notes, section Port budgets, and in scan shift mode every partition port carries the same budget as
 the top ports.

@@ -50,9 +50,14 @@ if {[llength $port_buffers]} {
   set_dont_touch $port_buffers
 }
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+# Setup is repaired with 3 ps more in hand than in the earlier stages, and the hold repair keeps
+# that margin: the whole sign-off run of the bank on 77b0ddd read setup 0.96 ps worse than this
+# stage's final report (-0.66 ps at hit_w_in[44] against +0.3 ps), on input paths whose hold
+# buffers the hold repair had put in after the setup repair.
+set eco_setup_margin [expr {$setup_margin + 3}]
+repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin {*}$hold_options
 set_dont_use $hold_cells
 detailed_placement
 check_placement
