@@ -53,6 +53,9 @@ synth: $(addprefix synth-,$(LEVELS))
 
 # LAYOUT STAGES
 # Each stage leaves a database and a DEF, so a run restarts from the stage whose inputs changed.
+# A level's stages list its partitions' views, whose timing each stage reads: the top's floorplan
+# alone once did, and a partition whose pins stayed put left the top placed and routed on its old
+# timing.
 layout_env = FLOW_BUILD=$(B)/$(1) FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_PARTITIONS="$(2)" \
   FLOW_NETLIST=$(B)/$(1)/synth/synth.v
 
@@ -65,35 +68,35 @@ $(B)/$(1)/floorplan.odb: $(B)/$(1)/floorplan.sha
 	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/$(1)/floorplan.tcl,$(B)/$(1)/floorplan.log)
 floorplan-$(1): $(B)/$(1)/floorplan.odb
 
-$(eval $(call stamp_rule,$(B)/$(1)/place.sha,$(B)/$(1)/floorplan.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/$(1)/place.tcl flow/scan_stitch.tcl constraints/$(1)_func.sdc,$(THREADS)))
+$(eval $(call stamp_rule,$(B)/$(1)/place.sha,$(B)/$(1)/floorplan.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/$(1)/place.tcl flow/scan_stitch.tcl constraints/$(1)_func.sdc $(foreach p,$(partitions_$(1)),$(call abstract_views,$(p))),$(THREADS)))
 $(B)/$(1)/place.odb: $(B)/$(1)/place.sha
 	@echo "placement: $(1)"
 	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/$(1)/place.tcl,$(B)/$(1)/place.log)
 	@cat $(B)/$(1)/place.wns.txt
 place-$(1): $(B)/$(1)/place.odb
 
-$(eval $(call stamp_rule,$(B)/$(1)/cts.sha,$(B)/$(1)/place.odb $(FLOW_COMMON) $(call level_scripts,$(1)) $(cts_script_$(1)) constraints/$(1)_func.sdc,$(THREADS) $(LAYOUT_HOLD_OPTIONS)))
+$(eval $(call stamp_rule,$(B)/$(1)/cts.sha,$(B)/$(1)/place.odb $(FLOW_COMMON) $(call level_scripts,$(1)) $(cts_script_$(1)) constraints/$(1)_func.sdc $(foreach p,$(partitions_$(1)),$(call abstract_views,$(p))),$(THREADS) $(LAYOUT_HOLD_OPTIONS)))
 $(B)/$(1)/cts.odb: $(B)/$(1)/cts.sha
 	@echo "clock tree: $(1)"
 	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,$(cts_script_$(1)),$(B)/$(1)/cts.log)
 	@cat $(B)/$(1)/cts.wns.txt
 cts-$(1): $(B)/$(1)/cts.odb
 
-$(eval $(call stamp_rule,$(B)/$(1)/route.sha,$(B)/$(1)/cts.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/route.tcl constraints/$(1)_func.sdc,$(THREADS) $(LAYOUT_HOLD_OPTIONS)))
+$(eval $(call stamp_rule,$(B)/$(1)/route.sha,$(B)/$(1)/cts.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/route.tcl constraints/$(1)_func.sdc $(foreach p,$(partitions_$(1)),$(call abstract_views,$(p))),$(THREADS) $(LAYOUT_HOLD_OPTIONS)))
 $(B)/$(1)/route.odb: $(B)/$(1)/route.sha
 	@echo "routing: $(1)"
 	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/route.tcl,$(B)/$(1)/route.log)
 	@cat $(B)/$(1)/repaired_route.wns.txt
 route-$(1): $(B)/$(1)/route.odb
 
-$(eval $(call stamp_rule,$(B)/$(1)/eco.sha,$(B)/$(1)/route.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/eco.tcl constraints/$(1)_func.sdc,$(THREADS) $(LAYOUT_HOLD_OPTIONS)))
+$(eval $(call stamp_rule,$(B)/$(1)/eco.sha,$(B)/$(1)/route.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/eco.tcl constraints/$(1)_func.sdc $(foreach p,$(partitions_$(1)),$(call abstract_views,$(p))),$(THREADS) $(LAYOUT_HOLD_OPTIONS)))
 $(B)/$(1)/eco.odb: $(B)/$(1)/eco.sha
 	@echo "repair on extracted wires: $(1)"
 	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/eco.tcl,$(B)/$(1)/eco.log)
 	@cat $(B)/$(1)/route.wns.txt
 eco-$(1): $(B)/$(1)/eco.odb
 
-$(eval $(call stamp_rule,$(B)/$(1)/final.sha,$(B)/$(1)/eco.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/final.tcl constraints/$(1)_func.sdc,$(THREADS)))
+$(eval $(call stamp_rule,$(B)/$(1)/final.sha,$(B)/$(1)/eco.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/final.tcl constraints/$(1)_func.sdc $(foreach p,$(partitions_$(1)),$(call abstract_views,$(p))),$(THREADS)))
 $(B)/$(1)/final.odb: $(B)/$(1)/final.sha
 	@echo "final views: $(1)"
 	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/final.tcl,$(B)/$(1)/final.log)
