@@ -77,11 +77,30 @@ Clock
 -----
 
 ``clk`` arrives at the south-west corner. The insertion delay from that pin to any register and the
-skew across the block are budgeted in the specification, section Clocking, to match the
-neighbouring units. They stay plan estimates until a clock tree of the routed design is measured.
-The top's port registers sit in the west and north strips, close to the trunk, and the result port
-registers sit at the east edge of the finish partition. Their clock arrival lies inside the same
-insertion budget.
+skew across the block are limited by the specification, section Clocking, to 650 ps and 120 ps, to
+match the neighbouring units. The top's port registers sit in the west and north strips, and the
+result port registers at the east edge of the finish partition.
+
+The figures below are measured on the routed layouts of 85d348e as a clean build gives them
+(fd69c70): the insertion, skew and arrivals by ``make checks`` (check-clock-tree, which times both
+levels flat with extracted parasitics), the reference by the top's own timing with the partitions'
+views. Arrivals are from the corner pin, at SS and at FF; a mid arrival is the mean of a register's early
+and late arrival.
+
+=====================================================  ============  ============
+item                                                   SS, ps        FF, ps
+=====================================================  ============  ============
+insertion, corner pin to the latest register           580.9         398.3
+skew across both levels                                73.3          57.2
+arrival at the top's registers (mid)                   512.0-521.0   344.5-351.4
+arrival at the partitions' registers (mid)             491.0-544.6   327.5-373.1
+reference of the port budgets (mean arrival)           516.2         347.7
+=====================================================  ============  ============
+
+Every port's external budget counts from the reference, the mean clock arrival at the registers
+(section Port budgets): a neighbour times its side of a port as if its own register were clocked
+at that arrival. The result ports are driven and read by the finish partition's registers through
+the east strip's buffers, which the top's own timing includes.
 
 Port budgets
 ------------

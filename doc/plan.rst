@@ -197,6 +197,12 @@ bank       18,818                    62%     201 x 158.4         60.6%
 finish     17,516                    64%     81.216 x 353.97     62.9%
 =========  ========================  ======  ==================  ==========================
 
+After routing, with the clock trees, scan, hold and timing repairs and the port buffers, the bank
+reaches 61.8% and the finish partition 65.8% (``make checks``, check-cell-mix, on the routed
+layouts of 85d348e). The bank meets its 62%; the finish partition lies 0.8 points over its band of
+64% within a point, mostly from the repairs (62.9% placed). That miss is listed in the pending
+list of the sign-off configuration and in the README.
+
 We sized the outline twice. The first placement gave the finish partition 15,750 um2, which set its
 width to 73.536 um. The deeper result FIFOs and the reworked multiplier then brought it to about
 17,500 um2, 74% of that outline, so we derived it again: at 64% it needs 27,400 um2 of core, which
@@ -252,17 +258,20 @@ tree is one trunk up the west strip to the row channel and along it to the cross
 channel, and from there branches of equal length to the partitions' ``clk`` pins. A bank's pin is at the middle of its west edge, 78 um up and about 83 um from the row channel,
 at the same place in all four banks.
 
-We budget the insertion delay from the corner pin at 650 ps, to match the neighbouring units. No
-recorded run has built a clock tree yet, so the figures below are plan estimates.
+We budget the insertion delay from the corner pin at 650 ps, to match the neighbouring units. The
+plan column below is the estimate from before any tree was built; the measured column comes from
+the routed layouts of 85d348e as a clean build gives them (fd69c70), at SS: the partition pins'
+arrival from the top's own timing (late, derated), the rest from ``make checks`` (check-clock-tree,
+both levels flat with extracted parasitics).
 
-======================================  ======
-item                                    ps
-======================================  ======
-top tree, corner pin to partition pin   300
-partition tree, pin to flop             300
-margin                                  50
-total                                   650
-======================================  ======
+======================================  ======  =======================================
+item                                    plan    measured, SS
+======================================  ======  =======================================
+top tree, corner pin to partition pin   300     298 to 318 (finish 298, banks 302-318)
+partition tree, pin to flop             300     about 265 (the rest of the insertion)
+margin                                  50      69
+total                                   650     580.9 (398.3 at FF)
+======================================  ======  =======================================
 
 The skew across both levels is limited to 120 ps. With the 5% late and early derates, the part of
 the tree that two flops do not share adds about 10% of its delay as skew. 50 ps therefore covers
@@ -278,6 +287,11 @@ inside a partition                    50
 variation on unshared branches        50
 total                                 120
 ====================================  ======
+
+Measured on the same layouts, the skew across both levels is 73.3 ps at SS and 57.2 ps at FF. The
+four bank pins arrive 16 ps apart at SS (302 to 318 ps), a little under the top's 20 ps share,
+and the mid arrivals of the top's own registers lie within the partitions' (512.0 to 521.0 ps
+against 491.0 to 544.6 ps at SS).
 
 Every partition port carries a budget from the bus plan, section Port budgets, and the top checks
 the sum in flat timing across both levels.
@@ -324,22 +338,25 @@ straps, joins the partitions' M6 straps and is fed at bump points on M9. The sta
 
 For IR analysis a 256x128 or 64x256 macro counts 2 mW and any other macro 1 mW, which gives 14 mW of
 macros per bank and 8 mW in the finish partition. The top's IR run loads each partition instance with
-that partition's workload power, taken from that partition's run. We list those powers here once they
-are measured.
+that partition's workload power, taken from that partition's run: 89.2 mW for a bank and 133.1 mW
+for the finish partition, from their whole sign-off runs on 85d348e.
 
 Verification
 ------------
 
 The reference model computes all result bits from the intake records. The self-checking top-level
 testbench takes its cases from it, and its runs are listed in the interface specification, section
-Test plan. The latency bench probes inside the design for the three fixed latencies. The sign-off
+Test plan. The latency bench probes inside the design for the three fixed latencies and for the
+latency of every one of the 21 cross-partition buses of the bus plan. The sign-off
 command judges each level, and the project's scripts cover flat timing across levels, skew and
 insertion from the corner pin, scan shift, a four-state simulation after reset and the figures that
 the command does not measure.
 
-So far every bench run and the latency bench pass on the RTL. The benches on netlists, the clock
-trees, routing, extraction, IR drop and the project's own timing, skew, scan shift and four-state
-scripts have no recorded run yet.
+Every bench run and the latency bench pass on the RTL. The whole sign-off runs of each level add
+the benches on the synthesized and routed netlists, the clock trees, routing, extraction, IR drop,
+DRC and LVS, and ``make checks`` runs the project's own flat timing, insertion and skew, cell mix,
+scan shift, four-state and latency scripts on the routed layouts. The runs, their figures and the
+misses that remain open are recorded in the run records and in the README.
 
 The miss protocol was model checked in Murphi before the bank's miss logic was written. ``make model``
 runs two models and also turns each checked rule off in turn, requiring a counterexample.
