@@ -1,18 +1,19 @@
 #!/usr/bin/env python3
 """Writes signoff/hau_top.bumps.toml: the top's supply bumps as feed points of the static IR run.
 
-The top's M9 straps (flow/hau_top/pdn.tcl: 1.6 um wide, 21.6 um pitch, VSS centred at 4.0 um and
-VDD at 6.8 um from the die's west edge) are fed at bumps. Each rail has a bump on every second of
-its straps, every 43.2 um up the die, and the two rails are staggered by 21.6 um in both
+The top's M9 straps (flow/hau_top/pdn.tcl: 2.0 um wide, 10.8 um pitch, VSS centred at 4.0 um and
+VDD at 7.0 um from the die's west edge) are fed at bumps. Each rail has a bump every 43.2 um across
+and up the die, on every fourth of its straps, and the two rails are staggered by 21.6 um in both
 directions. A bump pad is 16 um across, so it feeds its strap at three points, 6 um apart.
 
     python3 scripts/bumps.py > signoff/hau_top.bumps.toml
 """
 
-STRAP_PITCH = 21.6
-STRAP_X = {"VDD": 6.8, "VSS": 4.0}
-BUMP_PITCH = 2 * STRAP_PITCH
-# First bump of each rail: column offset (in straps) and height; rows end below MAX_Y.
+STRAP_PITCH = 10.8
+STAGGER = 21.6
+STRAP_X = {"VDD": 7.0, "VSS": 4.0}
+BUMP_PITCH = 2 * STAGGER
+# First bump of each rail: column offset (in staggers) and height; rows end below MAX_Y.
 FIRST = {"VDD": (0, 21.6), "VSS": (1, 43.2)}
 DIE_WIDTH = 531.232
 MAX_X = DIE_WIDTH - 5.0
@@ -22,7 +23,7 @@ PAD_POINTS = (-6.0, 0.0, 6.0)
 
 def bumps(net):
     column, y0 = FIRST[net]
-    x = STRAP_X[net] + column * STRAP_PITCH
+    x = STRAP_X[net] + column * STAGGER
     while x <= MAX_X:
         y = y0
         while y <= MAX_Y:
