@@ -30,7 +30,7 @@ Latencies are register stages counted from the first register of the bus, withou
 The latency bench (``make latency``) measured every one of them on the RTL of commit 297e785. It
 holds each to the count given here and the three that the specification limits also to their
 limits. The layers and feedthroughs are those of the top-level wires in the routed top of commit
-77b0ddd, as ``make bus-layers`` reports them.
+236257f, as ``make bus-layers`` reports them.
 
 ========================  ====  =====================================  ============  ================  =====================
 bus                       bits  path and stations                      feedthrough   routed layers     latency (*measured*)
@@ -82,26 +82,26 @@ The channel crossings are not all straight wires. The layout's repair steps plac
 channels, and where they did, the wires also use M2 and M3 to reach the repeater pins. Some
 north-south bits also cross the row channel on M3 or M7 beside M5. The table gives the repeaters
 that the layout inserted on each bus (*measured*, ``make bus-layers`` on the routed top of commit
-77b0ddd).
+236257f).
 
 =============================  ===========  =========
 bus                            in channels  in strips
 =============================  ===========  =========
-hit, north row                 18           234
-hit, south row                 19           143
+hit, north row                 18           247
+hit, south row                 19           156
 hit credits, both rows         0            4
-park lane A                    58           88
-park lane B                    56           952
-result of ``u_bank0``          130
-result of ``u_bank2``          149
-result of ``u_bank1``          2
-result of ``u_bank3``          26
-result credits, both rows      0
-fill                           246          2,920
-line request, west column      36           127
-line request, east column      36           260
-request credits, both columns  0            9
-slot release                   14           0
+park lane A                    59           79
+park lane B                    55           956
+result of ``u_bank0``          125          0
+result of ``u_bank2``          135          0
+result of ``u_bank1``          0            0
+result of ``u_bank3``          10           0
+result credits, both rows      1            0
+fill                           246          2,864
+line request, west column      36           105
+line request, east column      36           269
+request credits, both columns  0            8
+slot release                   15           3
 =============================  ===========  =========
 
 Besides these, synthesis takes every bit that a register of the top drives into a partition from

@@ -81,8 +81,8 @@ skew across the block are limited by the specification, section Clocking, to 650
 match the neighbouring units. The top's port registers sit in the west and north strips, and the
 result port registers at the east edge of the finish partition.
 
-The figures below are measured on the routed layouts of 85d348e as a clean build gives them
-(fd69c70): the insertion, skew and arrivals by ``make checks`` (check-clock-tree, which times both
+The figures below are measured on the routed layouts of 236257f (with the partitions of
+85d348e): the insertion, skew and arrivals by ``make checks`` (check-clock-tree, which times both
 levels flat with extracted parasitics), the reference by the top's own timing with the partitions'
 views. Arrivals are from the corner pin, at SS and at FF; a mid arrival is the mean of a register's early
 and late arrival.
@@ -90,11 +90,11 @@ and late arrival.
 =====================================================  ============  ============
 item                                                   SS, ps        FF, ps
 =====================================================  ============  ============
-insertion, corner pin to the latest register           580.9         398.3
-skew across both levels                                73.3          57.2
-arrival at the top's registers (mid)                   512.0-521.0   344.5-351.4
-arrival at the partitions' registers (mid)             491.0-544.6   327.5-373.1
-reference of the port budgets (mean arrival)           516.2         347.7
+insertion, corner pin to the latest register           587.2         403.8
+skew across both levels                                72.9          56.5
+arrival at the top's registers (mid)                   520.4-531.0   347.4-359.2
+arrival at the partitions' registers (mid)             496.8-550.5   332.7-378.4
+reference of the port budgets (mean arrival)           525.6         354.1
 =====================================================  ============  ============
 
 Every port's external budget counts from the reference, the mean clock arrival at the registers

@@ -260,17 +260,17 @@ at the same place in all four banks.
 
 We budget the insertion delay from the corner pin at 650 ps, to match the neighbouring units. The
 plan column below is the estimate from before any tree was built; the measured column comes from
-the routed layouts of 85d348e as a clean build gives them (fd69c70), at SS: the partition pins'
+the routed layouts of 236257f (with the partitions of 85d348e), at SS: the partition pins'
 arrival from the top's own timing (late, derated), the rest from ``make checks`` (check-clock-tree,
 both levels flat with extracted parasitics).
 
 ======================================  ======  =======================================
 item                                    plan    measured, SS
 ======================================  ======  =======================================
-top tree, corner pin to partition pin   300     298 to 318 (finish 298, banks 302-318)
-partition tree, pin to flop             300     about 265 (the rest of the insertion)
-margin                                  50      69
-total                                   650     580.9 (398.3 at FF)
+top tree, corner pin to partition pin   300     305 to 325 (finish 305, banks 309-325)
+partition tree, pin to flop             300     about 262 (the rest of the insertion)
+margin                                  50      63
+total                                   650     587.2 (403.8 at FF)
 ======================================  ======  =======================================
 
 The skew across both levels is limited to 120 ps. With the 5% late and early derates, the part of
@@ -288,10 +288,10 @@ variation on unshared branches        50
 total                                 120
 ====================================  ======
 
-Measured on the same layouts, the skew across both levels is 73.3 ps at SS and 57.2 ps at FF. The
-four bank pins arrive 16 ps apart at SS (302 to 318 ps), a little under the top's 20 ps share,
-and the mid arrivals of the top's own registers lie within the partitions' (512.0 to 521.0 ps
-against 491.0 to 544.6 ps at SS).
+Measured on the same layouts, the skew across both levels is 72.9 ps at SS and 56.5 ps at FF. The
+four bank pins arrive 16 ps apart at SS (309 to 325 ps), a little under the top's 20 ps share,
+and the mid arrivals of the top's own registers lie within the partitions' (520.4 to 531.0 ps
+against 496.8 to 550.5 ps at SS).
 
 Every partition port carries a budget from the bus plan, section Port budgets, and the top checks
 the sum in flat timing across both levels.

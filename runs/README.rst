@@ -30,4 +30,8 @@ hau_top, CI             9b44741 placement    +38.6     0         not run   not r
 hau_bank, whole run     77b0ddd sign-off     -0.7      -0.8      +0.7      0        0       9,808 um2    ``signoff.rst``
 hau_finish, whole run   77b0ddd sign-off     met       0         met       0        not run 16,265 um2   ``signoff.rst``
 hau_top, CI trial       77b0ddd sign-off     -3.0      -4.1      +1.9      0        not run 3,398 um2    ``signoff.rst``
+hau_bank, whole run     85d348e sign-off     +2.0      0         +0.7      0        0       9,808 um2    ``signoff.rst``
+hau_finish, whole run   85d348e sign-off     +11.5     0         +2.6      0        0       16,277 um2   ``signoff.rst``
+hau_top, whole run      85d348e sign-off     not read  not read  not read  0        not run see record   ``signoff.rst``
+hau_top, whole run      236257f sign-off     +5.3      0         +3.9      0        0       3,380 um2    ``signoff.rst``
 ======================= ======= ============ ========= ========= ========= ======== ======= ============ ============================
