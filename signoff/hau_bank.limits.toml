@@ -24,3 +24,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0                  # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze: 201.0 x 158.4 um, sized at the specification's 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 32000

@@ -79,3 +79,8 @@ min = 666
 [[goal]]
 figure = "bench_gathered_hits_per_kcycle"
 min = 166
+
+# Outline at RTL freeze: 531.2 x 354.2 um (1.5:1), the partitions at their utilizations
+[[goal]]
+figure = "die_area_um2"
+max = 189100
