@@ -301,3 +301,84 @@ checks-faults:
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$$check-fault || failed=1; \
 	done; \
 	test $$failed = 0
+
+# BUS BUDGETS
+# The worst path of every hop of every bus, timed flat and split at the partition pins against
+# the port budgets: setup at SS and FF, hold at FF.
+CHECK_CHECKS += bus-budget
+.PHONY: check-bus-budget check-bus-budget-fault
+
+check-bus-budget: $(CHECK_VIEWS)
+	@mkdir -p $(CHECKS)/bus
+	@failed=0; \
+	for corner in SS FF; do \
+	  run=$(CHECKS)/bus/$$corner; \
+	  $(call check_report,$$run.txt,$$run.log,$(call flat_env,$(CHECKS)/views) CHECK_MODE=func CHECK_CORNER=$$corner \
+	    CHECK_REPORT=$$run.txt $(call run_check_script,scripts/bus_budget.tcl,$$run.log)) || failed=1; \
+	done; \
+	cat $(CHECKS)/bus/SS.txt $(CHECKS)/bus/FF.txt > $(CHECKS)/bus/bus_budget.txt; \
+	test $$failed = 0
+
+# The top's wires of the result of u_bank1, which crosses its channel without a repeater, get forty
+# times their resistance and capacitance, so that hop's channel must go over its budget at SS.
+check-bus-budget-fault: $(CHECK_VIEWS)
+	@rm -rf $(CHECKS)/fault/bus; mkdir -p $(CHECKS)/fault/bus/views
+	@for file in $(CHECK_VIEWS); do ln -s "$$(realpath -s $$file)" $(CHECKS)/fault/bus/views/; done
+	@rm $(CHECKS)/fault/bus/views/hau_top.spef
+	@awk -v factor=40 '$$1 ~ /^\*[0-9]+$$/ && $$2 == "u_bank1" { bank = $$1 } \
+	  /^\*D_NET/ { count = 0; heavy = 0 } \
+	  /^\*D_NET/, /^\*END/ { \
+	    block[++count] = $$0; \
+	    if ($$1 == "*I" && index($$2, bank ":res_e_own_out[") == 1) heavy = 1; \
+	    if ($$1 != "*END") next; \
+	    part = ""; \
+	    for (i = 1; i <= count; i++) { \
+	      $$0 = block[i]; \
+	      if ($$1 ~ /^\*(CONN|CAP|RES)$$/) part = $$1; \
+	      if (heavy && ($$1 == "*D_NET" || (part ~ /CAP|RES/ && NF >= 3))) $$NF = $$NF * factor; \
+	      print; \
+	    } \
+	    next; \
+	  } \
+	  { print }' $(CHECKS)/views/hau_top.spef > $(CHECKS)/fault/bus/views/hau_top.spef
+	@! cmp -s $(CHECKS)/views/hau_top.spef $(CHECKS)/fault/bus/views/hau_top.spef || { echo "check-bus-budget-fault: nothing planted"; false; }
+	@report=$(CHECKS)/fault/bus/SS.txt; finding='^FAIL SS setup result of u_bank1: u_bank1 to u_finish, channel'; \
+	if $(call flat_env,$(CHECKS)/fault/bus/views) CHECK_MODE=func CHECK_CORNER=SS CHECK_REPORT=$$report \
+	    $(call run_check_script,scripts/bus_budget.tcl,$(CHECKS)/fault/bus/SS.log); then \
+	  echo "check-bus-budget-fault: the heavy wires passed"; false; \
+	elif grep -q "$$finding" $$report; then \
+	  echo "check-bus-budget-fault: caught, $$(grep "$$finding" $$report)"; \
+	else \
+	  echo "check-bus-budget-fault: failed without the channel finding, see $(CHECKS)/fault/bus/SS.log"; false; \
+	fi
+
+# STATIC DROP ACROSS LEVELS
+# The top's sign-off run loads each partition as one sink at the centre of its pins, so the drop
+# from the bumps to a partition's cells is taken in two parts: the worst at the top's own cells
+# in that run and the worst of each partition in its own run. It reads the runs of make signoff.
+CHECK_CHECKS += ir-budget
+.PHONY: check-ir-budget check-ir-budget-fault
+SIGNOFF_RUNS := $(B)/signoff
+IR_PARTITIONS := u_bank0=hau_bank u_bank1=hau_bank u_bank2=hau_bank u_bank3=hau_bank u_finish=hau_finish
+ir_budget = python3 scripts/ir_budget.py --top $(1)/hau_top \
+  $(foreach item,$(IR_PARTITIONS),--partition $(word 1,$(subst =, ,$(item)))=$(SIGNOFF_RUNS)/$(word 2,$(subst =, ,$(item))))
+
+check-ir-budget:
+	@mkdir -p $(CHECKS)
+	@$(call ir_budget,$(SIGNOFF_RUNS)) > $(CHECKS)/ir_budget.txt; status=$$?; cat $(CHECKS)/ir_budget.txt; exit $$status
+
+# A copy of the top's run in which the finish partition was loaded with 0 W, as a top run made
+# before the partitions' runs was, must fail.
+check-ir-budget-fault:
+	@rm -rf $(CHECKS)/fault/ir; mkdir -p $(CHECKS)/fault/ir/hau_top/ir
+	@cp $(SIGNOFF_RUNS)/hau_top/ir/*.log $(SIGNOFF_RUNS)/hau_top/ir/*.voltage.csv $(CHECKS)/fault/ir/hau_top/ir/
+	@for rail in VDD VSS; do \
+	  sed 's/"u_finish" "[^"]*"/"u_finish" "0.0"/' $(SIGNOFF_RUNS)/hau_top/ir/$$rail.tcl > $(CHECKS)/fault/ir/hau_top/ir/$$rail.tcl; \
+	done
+	@if $(call ir_budget,$(CHECKS)/fault/ir) > $(CHECKS)/fault/ir/report.txt; then \
+	  echo "check-ir-budget-fault: the unloaded partition passed"; false; \
+	elif grep -q "^FAIL ir budget VDD: the top's run put no power on u_finish" $(CHECKS)/fault/ir/report.txt; then \
+	  echo "check-ir-budget-fault: caught, $$(head -1 $(CHECKS)/fault/ir/report.txt)"; \
+	else \
+	  echo "check-ir-budget-fault: failed without naming u_finish, see $(CHECKS)/fault/ir/report.txt"; false; \
+	fi
