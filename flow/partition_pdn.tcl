@@ -12,6 +12,28 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# ROW-END STRAPS
+# The rows beside a macro column start at its halo, where the nearest core M5 strap can lie up
+# to 2.9 um away along thin rails. In the finish partition's whole run of 85d348e a clock buffer
+# at such a row end, east of the register files, dropped 1.07% (limit 1.0%). Where a level lists
+# masters in row_end_strap_macros, an M5 pair runs the core's height at the first site east of
+# each of their columns.
+if {[info exists row_end_strap_macros]} {
+  set core_left [lindex [core_box] 0]
+  set column_edges {}
+  foreach master $row_end_strap_macros {
+    foreach inst [macros_of $master] {
+      set box [[[ord::get_db_block] findInst $inst] getBBox]
+      lappend column_edges [expr {[$box xMax] / double([[ord::get_db_tech] getDbUnitsPerMicron]) + $macro_halo}]
+    }
+  }
+  foreach edge [lsort -real -unique $column_edges] {
+    set first_site [expr {ceil(($edge - $core_left) / 0.054 - 1e-9) * 0.054}]
+    set offset [expr {$first_site + 0.06}]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset -number_of_straps 1
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -16,6 +16,7 @@ set row_channel_y 163.0                ;# clk and the other single pins face the
 # at 5.4 um they met M5 once or twice, and the static drop reached 1.39% at half A's files
 # (limit 1.0%, whole sign-off run of 3a0f449). M5 straps of their own every 1.08 um.
 set macro_strap_pitch 1.08
+set row_end_strap_macros {fakeregfile_64x64}
 
 # LAYERS
 set signal_layers M2-M6
