@@ -40,7 +40,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # RESULT PORT
 # The res_* pins meet the top's result ports through the east strip's buffers alone, so they carry
-# the top's 370 ps outside budget and 10 ps for the strip. res_ready gets 20 ps for the strip: the
-# routed top of 77b0ddd took 13 ps from its port to this pin and missed setup by 3.0 ps.
-set_input_delay {*}$outside -max 390 $result_inputs
+# the top's 370 ps outside budget and 10 ps for the strip. res_ready gets 40 ps for the strip and
+# the clock's way to the partition: with 20 ps the top's run on the layouts of 31ee5da missed setup
+# at this pin by 6.4 ps at SS, 19.5 ps of it in the strip. The 250 ps left inside stay above the
+# receiver's 230 ps of the bus plan.
+set_input_delay {*}$outside -max 410 $result_inputs
 set_output_delay {*}$outside -max 380 $result_outputs

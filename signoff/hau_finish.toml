@@ -18,13 +18,13 @@ name = "shift"
 sdc = ["constraints/hau_finish_shift.sdc"]
 
 # The result port meets the top's res_* ports through the east strip's buffers: the top's 370 ps
-# outside and 10 ps for the strip, 20 ps for res_ready, which took 13 ps from the top's port to
-# this pin in the routed top of 77b0ddd
+# outside and 10 ps for the strip, 40 ps for res_ready, whose strip took 19.5 ps at SS in the top
+# of 31ee5da
 [[timing.port]]
 name = ["res_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.390]
-output_ns = [0.0, 0.390]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
