@@ -9,6 +9,29 @@ set clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
 
+# PORT HOLD MARGIN
+# This session times both corners against one reference pin for the port budgets, while the
+# sign-off command, one corner at a time, takes the pin nearest each corner's own mean, and flat
+# timing the mean over both levels' registers. A level that sets port_hold_extra, pairs of a port
+# pattern and a time in order, has those ports' minimum delays moved by that time here, so that
+# its port paths keep more hold in hand than its own paths.
+proc move_port_minimums {share} {
+  global port_hold_extra
+  if {![info exists port_hold_extra]} return
+  set outside [at_mean_arrival clk]
+  foreach {pattern extra} $port_hold_extra {
+    set inputs [delete_from_list [get_ports -quiet $pattern -filter "direction == input"] [get_ports clk]]
+    set outputs [get_ports -quiet $pattern -filter "direction == output"]
+    if {[llength $inputs]} {
+      set_input_delay {*}$outside -min [expr {-$share * $extra}] $inputs
+    }
+    if {[llength $outputs]} {
+      set_output_delay {*}$outside -min [expr {$share * $extra}] $outputs
+    }
+  }
+}
+move_port_minimums 1
+
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route.spef
@@ -59,6 +82,57 @@ repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin {*}$hold_options
 set_dont_use $hold_cells
+
+# The ports' own minimum delays again, so that the pins below are judged as the sign-off command
+# and flat timing judge them.
+move_port_minimums 0
+
+# HOLD AT PARTITION PINS
+# Where setup and hold both bind at a partition's pin, the hold repair's cells are taken back for
+# the setup they cost: the routed top of 31ee5da left res_ready into the finish partition 0.6 ps
+# under zero hold in flat timing, with 3.2 ps of setup there. A partition pin short of the hold
+# margin gets the driving buffer, among these, that leaves it the most of both margins: in flat
+# timing a BUFx5 gave 2.3 ps of hold and 2.8 ps of setup, a BUFx4 4.3 and -1.3 ps.
+set pin_drivers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L
+  BUFx2_ASAP7_75t_L}
+set resized_drivers {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(FLOW_PARTITIONS) [[$inst getMaster] getName]] < 0} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set pin [get_pins -quiet [$iterm getName /]]
+    if {$pin eq {} || [get_property $pin slack_min] >= $hold_margin} continue
+    set driver {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq {}} continue
+    set original [[$driver getMaster] getName]
+    if {[lsearch -exact $pin_drivers $original] < 0} continue
+    set cell [get_cells [$driver getName]]
+    set best $original
+    set best_score [expr {min([get_property $pin slack_min] - $hold_margin, [get_property $pin slack_max] - $eco_setup_margin)}]
+    foreach candidate $pin_drivers {
+      replace_cell $cell $candidate
+      set score [expr {min([get_property $pin slack_min] - $hold_margin, [get_property $pin slack_max] - $eco_setup_margin)}]
+      if {$score > $best_score} {
+        set best $candidate
+        set best_score $score
+      }
+    }
+    replace_cell $cell $best
+    if {$best ne $original} {
+      lappend resized_drivers "[$driver getName] $original $best"
+    }
+  }
+}
+puts "partition pin drivers resized for hold: [llength $resized_drivers] $resized_drivers"
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -37,6 +37,9 @@ set clock_max_skew 40
 # picoseconds worse than the block alone.
 set setup_margin 0
 set hold_margin 5
+# The finish partition's whole run of 31ee5da read hold at SS 3.3 ps under zero on an input port
+# path (bres3_in[232]) that this flow timed at +5.1 ps, against another reference pin.
+set port_hold_extra {* 4}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING

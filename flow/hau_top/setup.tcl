@@ -33,6 +33,9 @@ set clock_max_skew 20
 # REPAIR
 set setup_margin 0
 set hold_margin 5
+# The sign-off command takes the reference pin of the port budgets for each corner alone, and the
+# finish partition's whole run of 31ee5da read input hold 8.4 ps worse at SS than the flow did.
+set port_hold_extra {* 4}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING
