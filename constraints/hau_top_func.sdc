@@ -22,7 +22,13 @@ if {![info exists ideal_port_drive]} {
 }
 set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Flat timing of both levels names the top's own reference in port_reference, since there the
+# mean would take in the partitions' registers too.
+if {[info exists port_reference]} {
+  set outside [list -clock clk -reference_pin [get_pins $port_reference]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # INTAKE (west)
 set_input_delay {*}$outside -max 270 [get_ports {intake0_valid intake0_data[*] intake1_valid intake1_data[*]}]

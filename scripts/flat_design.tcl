@@ -51,3 +51,33 @@ read_spef $views/hau_top.spef
 foreach {instance partition} $partition_instances {
   read_spef -path $instance $views/$partition.spef
 }
+
+# PORT REFERENCE
+# The port budgets count from the mean clock arrival at the top's own registers, as in the top's
+# timing with the partitions' views and in the integration notes. The constraints are read again
+# with the top's register nearest that mean as the reference.
+if {$clock_tree_built} {
+  set top_arrivals {}
+  dict for {sink_corner pins} [::clock_arrival::sinks clk] {
+    dict for {pin time} $pins {
+      if {![regexp {^(u_bank[0-9]|u_finish)/} [get_full_name $pin]]} {
+        dict set top_arrivals $pin $time
+      }
+    }
+  }
+  set top_mean [::clock_arrival::mean $top_arrivals]
+  set port_reference {}
+  set nearest inf
+  dict for {pin time} $top_arrivals {
+    if {abs($time - $top_mean) < $nearest} {
+      set nearest [expr {abs($time - $top_mean)}]
+      set port_reference [get_full_name $pin]
+    }
+  }
+  read_sdc constraints/hau_top_$mode.sdc
+  set_propagated_clock [all_clocks]
+  set_timing_derate -early 0.90 -cell_delay $memory_cells
+  set_timing_derate -late 1.10 -cell_delay $memory_cells
+  set reference_text [format "port reference: %s, the top's registers' mean %.1f ps" $port_reference $top_mean]
+}
+

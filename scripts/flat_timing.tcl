@@ -20,7 +20,7 @@ foreach text $sources {
   }
 }
 if {$clock_tree_built} {
-  puts $file "clock: propagated"
+  puts $file "clock: propagated, $reference_text"
 } else {
   puts $file "FAIL $mode $corner clock ideal, since not every level has its tree"
   incr failed
