@@ -261,22 +261,30 @@ $(foreach level,$(LEVELS),$(eval $(call layout_check_level,$(level))))
 layout-check: $(addprefix layout-check-,$(LEVELS))
 
 # SIGN-OFF
-# Every level rebuilt to GDS and judged whole, the partitions first and one run at a time, since
-# each takes most of the machine's memory.
-# A partition's run stays in its default folder, where the top's run looks for it, and each run
-# writes its figures to runs/signoff.csv. The own checks follow on the same layouts.
-SIGNOFF_JOBS ?= 8
+# Every level rebuilt to GDS and judged whole, the two partitions side by side and the top after
+# them. A partition's run stays in its default folder, where the top's run reads its power and
+# views: a top run made while those folders were empty loaded the partitions with 0 W and said
+# nothing, so the top's run does not start without both reports. Each run writes its figures to
+# runs/signoff.csv, and the own checks follow on the same layouts.
+SIGNOFF_JOBS ?= 6
 define signoff_level
 signoff-$(1): views-$(1)
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
-signoff-hau_top: signoff-hau_bank signoff-hau_finish
-signoff-hau_finish: signoff-hau_bank
-signoff: signoff-hau_top model-checks check-floorplan equivalence
+signoff-hau_top: signoff-partitions
+signoff-partitions: $(addprefix signoff-,$(PARTITIONS))
+	@for partition in $(PARTITIONS); do \
+	  for file in report.json ir/VDD.voltage.csv ir/VSS.voltage.csv; do \
+	    test -s $(B)/signoff/$$partition/$$file || { echo "signoff: no $$file in the run of $$partition"; exit 1; }; \
+	  done; \
+	done
+signoff: model-checks check-floorplan equivalence
+	$(MAKE) -j2 signoff-partitions
+	$(MAKE) signoff-hau_top
 	$(MAKE) checks
 
-.PHONY: ci ci-flow function model-checks layout-check signoff
+.PHONY: ci ci-flow function model-checks layout-check signoff signoff-partitions
 model-checks: model-test cases-check unit latency
 # The function checks run first with the machine to themselves: under full load one mutant
 # proof of the sign-off command once found no log of its own and stopped the run.
