@@ -91,8 +91,9 @@ move_port_minimums 0
 # Where setup and hold both bind at a partition's pin, the hold repair's cells are taken back for
 # the setup they cost: the routed top of 31ee5da left res_ready into the finish partition 0.6 ps
 # under zero hold in flat timing, with 3.2 ps of setup there. A partition pin short of the hold
-# margin gets the driving buffer, among these, that leaves it the most of both margins: in flat
-# timing a BUFx5 gave 2.3 ps of hold and 2.8 ps of setup, a BUFx4 4.3 and -1.3 ps.
+# margin gets the driving buffer, among these, that leaves the lesser of its setup and hold slacks
+# the largest: in flat timing a BUFx5 gave 2.3 ps of hold and 2.8 ps of setup, a BUFx4 4.3 and
+# -1.3 ps.
 set pin_drivers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
   BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
   BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L
@@ -117,10 +118,10 @@ foreach inst [$block getInsts] {
     if {[lsearch -exact $pin_drivers $original] < 0} continue
     set cell [get_cells [$driver getName]]
     set best $original
-    set best_score [expr {min([get_property $pin slack_min] - $hold_margin, [get_property $pin slack_max] - $eco_setup_margin)}]
+    set best_score [expr {min([get_property $pin slack_min], [get_property $pin slack_max])}]
     foreach candidate $pin_drivers {
       replace_cell $cell $candidate
-      set score [expr {min([get_property $pin slack_min] - $hold_margin, [get_property $pin slack_max] - $eco_setup_margin)}]
+      set score [expr {min([get_property $pin slack_min], [get_property $pin slack_max])}]
       if {$score > $best_score} {
         set best $candidate
         set best_score $score

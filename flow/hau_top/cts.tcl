@@ -51,9 +51,10 @@ load_constraints
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
-set_dont_use $hold_cells
+# Hold is left to the repairs on global routes and extracted wires. Repaired here, on estimated
+# wires and the partitions' views, the top's input port paths were padded well past their margin:
+# the top of 5969002 ended with 9.61% of its cell area in hold cells, the same layout repaired
+# from global routing on with 6.64%.
 detailed_placement
 check_placement
 
