@@ -3,6 +3,7 @@ PARTITIONS := hau_bank hau_finish
 THREADS ?= 4
 RTL_FILES ?= rtl/hau_pkg.sv $(filter-out rtl/hau_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 B := build
+PYTHON_EXE ?= python3
 
 -include tools/tools.mk
 -include model/cases.mk
@@ -11,7 +12,7 @@ B := build
 -include tests/unit/unit.mk
 -include scripts/checks.mk
 
-.PHONY: all synth floorplan place cts route eco final gds bus-layers abstract views early check-floorplan check-floorplan-fault equivalence sizing pictures FORCE
+.PHONY: all synth floorplan place cts route eco final gds bus-layers abstract views early check-floorplan check-floorplan-fault equivalence sizing pictures overview-picture FORCE
 all: views
 
 # CONTENT STAMPS
@@ -154,7 +155,10 @@ $(call abstract_views,$(1)) &: $(B)/$(1)/abstract.sha
 	  FLOW_CORNER=$$$$corner $(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/abstract.tcl,$(B)/$(1)/abstract/$$$$corner.log) || exit 1; \
 	done
 abstract-$(1): $(call abstract_views,$(1))
-views-$(1): $(B)/$(1)/final.gds $(call abstract_views,$(1))
+$(eval $(call stamp_rule,$(B)/$(1)/mode_sdc.sha,$(B)/$(1)/final.odb $(FLOW_COMMON) flow/mode_sdc.tcl constraints/$(1)_shift.sdc $(foreach p,$(partitions_$(1)),$(call abstract_views,$(p))),))
+$(B)/$(1)/final_shift.sdc: $(B)/$(1)/mode_sdc.sha
+	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/mode_sdc.tcl,$(B)/$(1)/mode_sdc.log)
+views-$(1): $(B)/$(1)/final.gds $(call abstract_views,$(1)) $(B)/$(1)/final_shift.sdc
 	@ls $$^ $(B)/$(1)/final.v $(B)/$(1)/final.spef $(B)/$(1)/final.sdc
 endef
 $(foreach level,$(LEVELS),$(eval $(call abstract_level,$(level))))
@@ -224,7 +228,14 @@ picture-$(1): $(B)/$(1)/final.odb
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(B)/$(1)/picture.log 2>&1
 endef
 $(foreach level,$(LEVELS),$(eval $(call picture_level,$(level))))
-pictures: $(addprefix picture-,$(LEVELS))
+pictures: $(addprefix picture-,$(LEVELS)) overview-picture
+
+# The README's overview: partitions, their macros, the strips' cells and the top's signal wires,
+# drawn from the DEFs of all levels.
+overview-picture: $(B)/hau_top/final.odb $(foreach p,$(PARTITIONS),$(B)/$(p)/final.odb)
+	@$(PYTHON_EXE) scripts/overview_picture.py --top $(B)/hau_top/final.def \
+	  $(foreach p,$(PARTITIONS),--partition $(p)=$(B)/$(p)/final.def) \
+	  --lef $(GDS_LEFS) $(foreach p,$(PARTITIONS),$(B)/$(p)/abstract/$(p).lef) --png $(B)/hau_top/overview.png
 
 # CONTINUOUS INTEGRATION
 # The README's test command. The sign-off command judges the function at every level, with
