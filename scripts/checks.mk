@@ -128,6 +128,15 @@ check-cell-mix: $(CHECK_DB_STAMPS)
 	    $(call run_check_script,scripts/cell_mix.tcl,$$run.log)) || failed=1; \
 	done; \
 	cat $(foreach level,$(LEVELS),$(CHECKS)/cells/$(level).txt) > $(CHECKS)/cell_mix.txt; \
+	awk -v banks=$(words $(filter u_bank%,$(IR_PARTITIONS))) \
+	  '/ hold buffers / { match($$0, /, [0-9.]+ of [0-9.]+ um2/); split(substr($$0, RSTART + 2, RLENGTH - 6), part, " of "); \
+	    copies = ($$2 == "hau_bank") ? banks : 1; hold += copies * part[1]; area += copies * part[2]; levels++ } \
+	  END { if (levels != 3 || area == 0) { print "FAIL whole design hold buffers: not every level reported"; exit 1 } \
+	    printf "%s whole design hold buffers %.2f%% of cell area (%.1f of %.1f um2, the bank counted %d times; limit under 7%%)\n", \
+	      (100 * hold / area < 7 ? "pass" : "FAIL"), 100 * hold / area, hold, area, banks }' \
+	  $(CHECKS)/cell_mix.txt > $(CHECKS)/cells/whole.txt || failed=1; \
+	cat $(CHECKS)/cells/whole.txt | tee -a $(CHECKS)/cell_mix.txt; \
+	grep -q '^FAIL' $(CHECKS)/cells/whole.txt && failed=1; \
 	test $$failed = 0
 
 # Every LVT cell of the bank's DEF becomes its SLVT twin.
