@@ -34,4 +34,7 @@ hau_bank, whole run     85d348e sign-off     +2.0      0         +0.7      0    
 hau_finish, whole run   85d348e sign-off     +11.5     0         +2.6      0        0       16,277 um2   ``signoff.rst``
 hau_top, whole run      85d348e sign-off     not read  not read  not read  0        not run see record   ``signoff.rst``
 hau_top, whole run      236257f sign-off     +5.3      0         +3.9      0        0       3,380 um2    ``signoff.rst``
+hau_bank, whole run     a4b6666 sign-off     +2.0      0         +0.7      0        0       9,808 um2    ``closure.rst``
+hau_finish, whole run   a4b6666 sign-off     +13.3     0         +0.1      0        0       16,097 um2   ``closure.rst``
+hau_top, whole run      a4b6666 sign-off     +2.8      0         +2.8      0        0       3,347 um2    ``closure.rst``
 ======================= ======= ============ ========= ========= ========= ======== ======= ============ ============================
