@@ -152,9 +152,10 @@ port. A bus whose channel wire and skew would exceed 200 ps gets another station
 about 10 um and a pin mismatch of at most 20 ps none does (*plan estimate*), and flat timing across
 both levels checks the sum. The finish partition's ``res_*`` pins are the exception: they meet the
 top's result ports through the east strip's buffers alone, so they carry the top's 370 ps external
-budget and 10 ps for the strip, 380 ps in all. ``res_ready`` gets 20 ps for the strip, 390 ps in
-all, since the routed top of 77b0ddd took 13 ps from its port to the partition's pin and missed
-setup there by 3.0 ps. The top ports carry the external budgets given in the integration
+budget and 10 ps for the strip, 380 ps in all. ``res_ready`` gets 40 ps for the strip and the
+clock's way to the partition, 410 ps in all: with 390 ps the top's slack check missed setup at the
+partition's pin by 6.4 ps at SS, 19.5 ps of the path lying in the strip. The 250 ps left inside the
+partition stay above the 230 ps of a receiver. The top ports carry the external budgets given in the integration
 notes, section Port budgets, and in scan shift mode every partition port carries the same budget as
 the top ports.
 
@@ -173,93 +174,92 @@ fails even where its flat path meets timing.
 Bus budgets of the routed layouts
 ---------------------------------
 
-We ran the bus budget check's script (``scripts/bus_budget.tcl``) in functional mode at SS and FF on
-the level views of the routed layouts of commit 236257f, whose partitions were routed at 85d348e.
-The table gives the worst setup path of each hop at SS, where every part is tighter than at FF.
-Each part is given in ps with its margin to the budget in parentheses, and parts over budget are in
-bold. The last two columns are the hop's setup slack at SS and its worst hold slack at FF, which
-the check takes for each hop. The finish partition's result port reaches the top's ports through
-the east strip's buffers alone, so it is not a hop of any bus and is timed against its external budget
-in the top's own timing.
+We ran the bus budget check (``make checks``, check-bus-budget) in functional mode at SS and FF on
+the routed layouts of commit a4b6666, whose bank is the layout of 85d348e. The table gives the
+worst setup path of each hop at SS, where every part is tighter than at FF. Each part is given in
+ps with its margin to the budget in parentheses, and parts over budget are in bold. The last two
+columns are the hop's setup slack at SS and its worst hold slack at FF. The finish partition's
+result port reaches the top's ports through the east strip's buffers alone, so it is not a hop of
+any bus and is timed against its external budget in the top's own timing.
 
-============================  =============  ==================  =================  ========  ========
-hop                           driver, 230    channel, 200        receiver, 230      setup     hold
-                                                                                    slack SS  slack FF
-============================  =============  ==================  =================  ========  ========
+==============================  ===============  ====================  ===================  ==========  ==========
+hop                             driver, 230      channel, 200          receiver, 230        setup       hold
+                                                                                            slack SS    slack FF
+==============================  ===============  ====================  ===================  ==========  ==========
 hit, north row
-west strip to ``u_bank0``     59.7 (170.3)   **295.3 (-95.3)**   175.4 (54.6)       129.6     68.5
-``u_bank0`` to ``u_bank1``    117.8 (112.2)  134.7 (65.3)        177.0 (53.0)       230.5     80.2
+west strip to ``u_bank0``       90.2 (139.8)     **249.5 (-49.5)**     196.5 (33.5)         123.8       58.6
+``u_bank0`` to ``u_bank1``      117.8 (112.2)    123.3 (76.7)          177.0 (53.0)         241.9       73.9
 hit, south row
-west strip to ``u_bank2``     61.8 (168.2)   **237.0 (-37.0)**   149.2 (80.8)       212.0     63.2
-``u_bank2`` to ``u_bank3``    117.8 (112.2)  126.4 (73.6)        177.0 (53.0)       238.8     75.9
+west strip to ``u_bank2``       59.9 (170.1)     **247.5 (-47.5)**     146.8 (83.2)         205.7       72.9
+``u_bank2`` to ``u_bank3``      117.8 (112.2)    123.1 (76.9)          177.0 (53.0)         242.1       70.6
 hit credits, north row
-``u_bank1`` to ``u_bank0``    140.8 (89.2)   55.4 (144.6)        111.9 (118.1)      351.8     66.5
-``u_bank0`` to west strip     134.1 (95.9)   116.7 (83.3)        **262.7 (-32.7)**  146.5     80.4
+``u_bank1`` to ``u_bank0``      140.9 (89.1)     64.3 (135.7)          111.9 (118.1)        343.0       73.6
+``u_bank0`` to west strip       137.6 (92.4)     105.1 (94.9)          **253.4 (-23.4)**    163.9       70.1
 hit credits, south row
-``u_bank3`` to ``u_bank2``    141.9 (88.1)   63.3 (136.7)        111.8 (118.2)      343.0     69.4
-``u_bank2`` to west strip     137.4 (92.6)   118.2 (81.8)        **252.4 (-22.4)**  152.0     83.3
+``u_bank3`` to ``u_bank2``      141.9 (88.1)     63.7 (136.3)          111.8 (118.2)        342.7       76.2
+``u_bank2`` to west strip       139.2 (90.8)     113.8 (86.2)          **260.4 (-30.4)**    146.5       83.8
 park lane A
-west strip to ``u_bank0``     74.3 (155.7)   147.4 (52.6)        180.5 (49.5)       257.8     58.2
-``u_bank0`` to ``u_bank1``    114.8 (115.2)  155.4 (44.6)        130.2 (99.8)       259.7     80.0
-``u_bank1`` to ``u_finish``   109.9 (120.1)  109.2 (90.8)        143.5 (86.5)       297.4     50.9
+west strip to ``u_bank0``       84.5 (145.5)     170.3 (29.7)          180.6 (49.4)         224.6       66.3
+``u_bank0`` to ``u_bank1``      129.5 (100.5)    65.1 (134.9)          183.0 (47.0)         282.4       73.7
+``u_bank1`` to ``u_finish``     109.9 (120.1)    110.7 (89.3)          122.7 (107.3)        316.7       45.1
 park lane B
-west strip to ``u_bank2``     77.2 (152.8)   **337.8 (-137.8)**  163.6 (66.4)       81.4      89.3
-``u_bank2`` to ``u_bank3``    114.9 (115.1)  147.2 (52.8)        130.2 (99.8)       267.7     76.0
-``u_bank3`` to ``u_finish``   109.9 (120.1)  136.1 (63.9)        121.4 (108.6)      292.6     58.1
-result of ``u_bank0``
-``u_bank0`` to ``u_bank1``    115.9 (114.1)  141.6 (58.4)        151.3 (78.7)       251.2     62.2
-``u_bank1`` to ``u_finish``   101.0 (129.0)  118.7 (81.3)        158.1 (71.9)       282.2     55.2
-result of ``u_bank2``
-``u_bank2`` to ``u_bank3``    115.9 (114.1)  133.3 (66.7)        151.2 (78.8)       259.5     58.4
-``u_bank3`` to ``u_finish``   108.5 (121.5)  136.2 (63.8)        155.9 (74.1)       259.5     61.4
-result of ``u_bank1``
-``u_bank1`` to ``u_finish``   139.3 (90.7)   45.4 (154.6)        145.9 (84.1)       329.4     40.2
-result of ``u_bank3``
-``u_bank3`` to ``u_finish``   107.1 (122.9)  149.6 (50.4)        91.9 (138.1)       311.4     48.5
+west strip to ``u_bank2``       103.4 (126.6)    **350.1 (-150.1)**    119.4 (110.6)        87.2        93.3
+``u_bank2`` to ``u_bank3``      129.5 (100.5)    65.0 (135.0)          183.0 (47.0)         282.6       70.7
+``u_bank3`` to ``u_finish``     109.9 (120.1)    120.5 (79.5)          124.5 (105.5)        305.2       49.6
+result of u_bank0
+``u_bank0`` to ``u_bank1``      115.0 (115.0)    133.6 (66.4)          148.6 (81.4)         262.8       55.8
+``u_bank1`` to ``u_finish``     102.4 (127.6)    126.2 (73.8)          126.3 (103.7)        305.1       45.0
+result of u_bank2
+``u_bank2`` to ``u_bank3``      114.9 (115.1)    133.4 (66.6)          148.6 (81.4)         263.1       53.1
+``u_bank3`` to ``u_finish``     107.2 (122.8)    135.0 (65.0)          128.1 (101.9)        289.7       49.1
+result of u_bank1
+``u_bank1`` to ``u_finish``     139.4 (90.6)     43.1 (156.9)          125.3 (104.7)        352.2       33.7
+result of u_bank3
+``u_bank3`` to ``u_finish``     113.4 (116.6)    118.6 (81.4)          100.8 (129.2)        327.2       32.8
 result credits, north row
-``u_finish`` to ``u_bank1``   146.7 (83.3)   72.0 (128.0)        121.6 (108.4)      319.7     83.4
-``u_bank1`` to ``u_bank0``    148.1 (81.9)   55.3 (144.7)        125.9 (104.1)      330.6     72.9
+``u_finish`` to ``u_bank1``     107.3 (122.7)    115.1 (84.9)          120.9 (109.1)        316.7       77.3
+``u_bank1`` to ``u_bank0``      148.1 (81.9)     64.2 (135.8)          125.9 (104.1)        321.8       80.0
 result credits, south row
-``u_finish`` to ``u_bank3``   121.3 (108.7)  101.7 (98.3)        118.8 (111.2)      318.1     82.4
-``u_bank3`` to ``u_bank2``    148.0 (82.0)   64.4 (135.6)        125.9 (104.1)      321.8     76.3
+``u_finish`` to ``u_bank3``     156.5 (73.5)     68.7 (131.3)          122.5 (107.5)        312.3       67.9
+``u_bank3`` to ``u_bank2``      148.0 (82.0)     64.7 (135.3)          125.9 (104.1)        321.4       83.1
 fill
-north strip to ``u_bank0``    68.2 (161.8)   **367.6 (-167.6)**  132.5 (97.5)       91.8      65.2
-north strip to ``u_bank1``    69.5 (160.5)   **350.0 (-150.0)**  140.4 (89.6)       100.1     85.2
-``u_bank0`` to ``u_bank2``    105.1 (124.9)  115.9 (84.1)        191.8 (38.2)       247.2     56.1
-``u_bank1`` to ``u_bank3``    105.0 (125.0)  105.1 (94.9)        191.7 (38.3)       258.2     53.3
+north strip to ``u_bank0``      68.4 (161.6)     **363.0 (-163.0)**    137.0 (93.0)         91.6        70.6
+north strip to ``u_bank1``      77.2 (152.8)     **344.0 (-144.0)**    142.2 (87.8)         96.6        86.1
+``u_bank0`` to ``u_bank2``      105.1 (124.9)    116.6 (83.4)          191.8 (38.2)         246.6       57.0
+``u_bank1`` to ``u_bank3``      105.0 (125.0)    113.2 (86.8)          191.7 (38.3)         250.0       55.4
 line request, west column
-``u_bank2`` to ``u_bank0``    113.1 (116.9)  129.8 (70.2)        127.5 (102.5)      289.7     66.3
-``u_bank0`` to north strip    92.9 (137.1)   187.7 (12.3)        **254.7 (-24.7)**  124.7     49.4
+``u_bank2`` to ``u_bank0``      108.7 (121.3)    143.0 (57.0)          106.4 (123.6)        301.9       62.9
+``u_bank0`` to north strip      97.2 (132.8)     189.5 (10.5)          **267.4 (-37.4)**    105.8       40.6
 line request, east column
-``u_bank3`` to ``u_bank1``    113.2 (116.8)  137.5 (62.5)        127.4 (102.6)      281.9     70.8
-``u_bank1`` to north strip    113.1 (116.9)  171.9 (28.1)        **281.6 (-51.6)**  93.5      75.0
+``u_bank3`` to ``u_bank1``      108.8 (121.2)    141.3 (58.7)          106.3 (123.7)        303.5       67.1
+``u_bank1`` to north strip      120.3 (109.7)    187.3 (12.7)          **251.7 (-21.7)**    100.8       74.7
 request credits, west column
-north strip to ``u_bank0``    69.8 (160.2)   154.6 (45.4)        142.9 (87.1)       292.8     84.8
-``u_bank0`` to ``u_bank2``    113.9 (116.1)  40.3 (159.7)        137.8 (92.2)       368.0     67.3
+north strip to ``u_bank0``      60.4 (169.6)     **235.3 (-35.3)**     142.4 (87.6)         221.8       105.8
+``u_bank0`` to ``u_bank2``      113.9 (116.1)    41.0 (159.0)          137.8 (92.2)         367.2       68.2
 request credits, east column
-north strip to ``u_bank1``    95.3 (134.7)   **268.7 (-68.7)**   127.0 (103.0)      169.0     165.8
-``u_bank1`` to ``u_bank3``    113.9 (116.1)  30.5 (169.5)        137.8 (92.2)       377.7     64.4
+north strip to ``u_bank1``      69.6 (160.4)     **243.9 (-43.9)**     132.2 (97.8)         214.2       149.4
+``u_bank1`` to ``u_bank3``      113.9 (116.1)    38.6 (161.4)          137.8 (92.2)         369.7       66.5
 slot release
-``u_finish`` to ``u_bank1``   107.5 (122.5)  160.8 (39.2)        105.8 (124.2)      285.9     101.8
-``u_bank1`` to ``u_bank0``    117.5 (112.5)  132.7 (67.3)        107.7 (122.3)      302.1     66.8
-``u_bank0`` to west strip     120.2 (109.8)  103.5 (96.5)        56.7 (173.3)       379.5     15.9
-============================  =============  ==================  =================  ========  ========
+``u_finish`` to ``u_bank1``     133.3 (96.7)     127.7 (72.3)          105.8 (124.2)        293.2       92.8
+``u_bank1`` to ``u_bank0``      118.2 (111.8)    140.8 (59.2)          107.4 (122.6)        293.6       74.5
+``u_bank0`` to west strip       119.7 (110.3)    100.1 (99.9)          24.5 (205.5)         415.6       21.5
+==============================  ===============  ====================  ===================  ==========  ==========
 
 * Every hop between two partitions is within all three budgets at both corners. At SS the least
-  margins are 81.9 ps on a driver side (result credits from ``u_bank1`` to ``u_bank0``), 39.2 ps on
-  a channel (slot release into ``u_bank1``) and 38.2 ps on a receiver side (fill into the south
-  banks).
-* Six hops from the top's registers go over the channel budget at SS, by 37.0 to 167.6 ps. Their
+  margins are 73.5 ps on a driver side (result credits from ``u_finish`` to ``u_bank3``), 57.0 ps
+  on a channel (line request from ``u_bank2`` to ``u_bank0``) and 38.2 ps on a receiver side (fill
+  into the south banks).
+* Seven hops from the top's registers go over the channel budget at SS, by 35.3 to 163.0 ps. Their
   registers sit in the strips away from the partition pins, and the buffered wires from register to
-  pin take 192 to 326 ps. The register's clock to output (60 to 95 ps) is all that these hops
-  spend on the driver side, so their flat paths still meet setup, with 81.4 ps at least.
-* Four hops into the top's registers go over the receiver budget at SS, by 22.4 to 51.6 ps. The
+  pin take up to 303 ps. Their flat paths still meet setup, with 87.2 ps at least.
+* Four hops into the top's registers go over the receiver budget at SS, by 21.7 to 37.4 ps. The
   distributor's credit counters receive the hit credits of both rows, and the request FIFOs'
   write logic receives the line requests of both columns.
-* At FF every part of every hop is within its budget. The least margin is 9.1 ps, on the channel of
-  park lane B from the west strip.
-* The skew within the channel is 20 to 65 ps at SS and 10 to 46 ps at FF.
-* Every hop meets hold at FF. The least slack is 15.9 ps, on the slot release from ``u_bank0`` to
+* At FF the channels of park lane B and of both fill hops from the north strip go over by 1.7 to
+  11.1 ps. Every other part is within its budget.
+* The skew within the channel is 21.8 to 60.1 ps at SS and 15.0 to 39.2 ps at FF.
+* Every hop meets hold at FF. The least slack is 21.5 ps, on the slot release from ``u_bank0`` to
   the west strip.
 
-The check therefore fails on these layouts, on the ten parts in bold.
+The check therefore fails on these layouts, on the fourteen parts over budget, which the pending
+list of the sign-off configuration names.

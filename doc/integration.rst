@@ -81,24 +81,25 @@ skew across the block are limited by the specification, section Clocking, to 650
 match the neighbouring units. The top's port registers sit in the west and north strips, and the
 result port registers at the east edge of the finish partition.
 
-The figures below are measured on the routed layouts of 236257f (with the partitions of
-85d348e): the insertion, skew and arrivals by ``make checks`` (check-clock-tree, which times both
-levels flat with extracted parasitics), the reference by the top's own timing with the partitions'
-views. Arrivals are from the corner pin, at SS and at FF; a mid arrival is the mean of a register's early
+The figures below are measured on the routed layouts of a4b6666: the insertion, skew and arrivals
+by ``make checks`` (check-clock-tree, which times both levels flat with extracted parasitics), the
+reference by flat timing (check-flat-timing), which takes it as the top's own timing does.
+Arrivals are from the corner pin, at SS and at FF; a mid arrival is the mean of a register's early
 and late arrival.
 
 =====================================================  ============  ============
 item                                                   SS, ps        FF, ps
 =====================================================  ============  ============
-insertion, corner pin to the latest register           587.2         403.8
-skew across both levels                                72.9          56.5
-arrival at the top's registers (mid)                   520.4-531.0   347.4-359.2
-arrival at the partitions' registers (mid)             496.8-550.5   332.7-378.4
-reference of the port budgets (mean arrival)           525.6         354.1
+insertion, corner pin to the latest register           577.9         399.5
+skew across both levels                                69.5          49.3
+arrival at the top's registers (mid)                   524.8-532.9   354.4-362.2
+arrival at the partitions' registers (mid)             499.1-541.3   336.2-374.0
+reference of the port budgets (mean at the top's       528.8         358.1
+registers)
 =====================================================  ============  ============
 
-Every port's external budget counts from the reference, the mean clock arrival at the registers
-(section Port budgets): a neighbour times its side of a port as if its own register were clocked
+Every port's external budget counts from the reference, the mean clock arrival at the top's own
+registers (section Port budgets): a neighbour times its side of a port as if its own register were clocked
 at that arrival. The result ports are driven and read by the finish partition's registers through
 the east strip's buffers, which the top's own timing includes.
 
@@ -135,6 +136,70 @@ must not expect results for hits that it sent before the reset.
 Power
 -----
 
-The static IR drop limit per rail is split between the top grid and the partitions as the
-specification gives in section Power. The top's IR run loads each partition with that partition's
-workload power, which the specification lists once measured.
+The static IR drop limit per rail is 3%, split into 1.0% for each partition's own grid and 2.0%
+for the top's grid, as the specification gives in section Power. The grid is fed at bumps on M9
+(``signoff/hau_top.bumps.toml``, written by ``scripts/bumps.py``): each rail has a bump every
+43.2 um across and up the die, the two rails staggered by 21.6 um.
+
+Power in the sustained workload (bench run ``workload``, TT, whole runs on a4b6666):
+
+==================  ==========  =====================
+level               power, mW   static drop, VDD/VSS
+==================  ==========  =====================
+``hau_bank``, each  89.2        0.79% / 0.79%
+``hau_finish``      132.6       0.53% / 0.68%
+whole design        505.5       see below
+==================  ==========  =====================
+
+The top's IR run loads each partition instance with that partition's power from its own run, as
+one sink per M6 supply pin stripe at the partition's centre column. It reads 3.81% on VDD and
+3.87% on VSS at those centre nodes, which a partition never sees, since it draws its current
+through its own grid along the whole length of each stripe. The top's own cells read 1.25% and
+1.15% in the same run. From the bumps to the worst cell of any partition the drop is at most
+2.03% on VDD and 1.94% on VSS (``make checks``, check-ir-budget).
+
+Hand-off views
+--------------
+
+``make views`` builds every view of each level from its final database in ``build/LEVEL/``:
+
+=====================  ======================================  =====================================
+view                   made from                               compared with
+=====================  ======================================  =====================================
+``final.gds``          the final DEF, the kit's cell GDS and   LVS and DRC in the level's whole
+                       the partitions' GDS (KLayout)           sign-off run (DRC on a sample of
+                                                               windows)
+``abstract/LEVEL.lef`` the final database, pins and            read by the top's flow and the top's
+                       obstructions of every layer             sign-off run, which passed LVS
+``abstract/LEVEL_SS``, the final database and its extracted    the top's flow and sign-off timing;
+``_TT``, ``_FF.lib``   parasitics, each corner in a session    flat timing of the same layouts
+                       of its own, without a driving cell      (worst paths only)
+``final.v``            the final database                      equivalence with the RTL (make
+                                                               equivalence), scan held off
+``final.spef``         extraction of the final database        not compared
+``final.sdc``,         the functional and the scan shift       the sign-off command's timing of the
+``final_shift.sdc``    constraints, read on the final          same mode
+                       database with its parasitics
+=====================  ======================================  =====================================
+
+What was not compared: the LEF's obstructions against the database shape by shape, each Liberty's
+port timing against flat timing port by port (only the worst paths of flat timing and of the top's
+timing with the views were set side by side), and the SPEF against another extractor. The kit's
+SRAMs and register files have no layout, so they stay empty cells in the GDS, and their timing is
+a typical view with 10% derates, so every path through them is an estimate.
+
+The four banks are one master: ``u_bank0`` to ``u_bank3`` are instances of ``hau_bank``, placed R0,
+and the top reads the one GDS, LEF and set of Liberty views of ``build/hau_bank``, which is the GDS
+of the bank's own sign-off run.
+
+Known limits
+------------
+
+* The top's static drop in the sign-off command's run is over its 2.0% at the partitions' centre
+  nodes (see Power); the design is not signed off while that row is open.
+* The finish partition's utilization is 65.1%, against 64% within a point.
+* Eleven parts of buses driven or received by the top's own registers go over the bus plan's
+  channel or receiver budgets at SS, and three channels at FF; every flat path meets timing. The
+  bus plan lists them.
+* The sign-off command's DRC ran on a sample of each die's windows and does not judge the rules
+  that stock blocks break too.

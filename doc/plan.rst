@@ -198,10 +198,11 @@ finish     17,516                    64%     81.216 x 353.97     62.9%
 =========  ========================  ======  ==================  ==========================
 
 After routing, with the clock trees, scan, hold and timing repairs and the port buffers, the bank
-reaches 61.8% and the finish partition 65.8% (``make checks``, check-cell-mix, on the routed
-layouts of 85d348e). The bank meets its 62%; the finish partition lies 0.8 points over its band of
-64% within a point, mostly from the repairs (62.9% placed). That miss is listed in the pending
-list of the sign-off configuration and in the README.
+reaches 61.8% and the finish partition 65.1% (``make checks``, check-cell-mix, on the routed
+layouts of a4b6666). The bank meets its 62%; the finish partition lies 0.1 points over its band of
+64% within a point, from its clock tree (277 um2) and hold cells (360 um2; 62.9% placed). The
+attempts to bring it back are recorded with the closure runs, and the miss is listed in the
+pending list of the sign-off configuration and in the README.
 
 We sized the outline twice. The first placement gave the finish partition 15,750 um2, which set its
 width to 73.536 um. The deeper result FIFOs and the reworked multiplier then brought it to about
@@ -338,8 +339,11 @@ straps, joins the partitions' M6 straps and is fed at bump points on M9. The sta
 
 For IR analysis a 256x128 or 64x256 macro counts 2 mW and any other macro 1 mW, which gives 14 mW of
 macros per bank and 8 mW in the finish partition. The top's IR run loads each partition instance with
-that partition's workload power, taken from that partition's run: 89.2 mW for a bank and 133.1 mW
-for the finish partition, from their whole sign-off runs on 85d348e.
+that partition's workload power, taken from that partition's run: 89.2 mW for a bank and 132.6 mW
+for the finish partition, from their whole sign-off runs on a4b6666. The finish partition's rows
+beside its register file columns begin at the columns' halo, so a pair of core M5 straps runs on
+the first site east of each column: without it a clock buffer at such a row end lay 2.9 um from
+the nearest strap and dropped 1.07%.
 
 Verification
 ------------
