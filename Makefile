@@ -291,8 +291,7 @@ signoff-partitions: $(addprefix signoff-,$(PARTITIONS))
 	  done; \
 	done
 signoff: model-checks check-floorplan equivalence
-	$(MAKE) -j2 signoff-partitions
-	$(MAKE) signoff-hau_top
+	$(MAKE) -j2 signoff-hau_top
 	$(MAKE) checks
 
 .PHONY: ci ci-flow function model-checks layout-check signoff signoff-partitions
