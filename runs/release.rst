@@ -1,0 +1,74 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 9f26443. ``make -j3 signoff THREADS=4`` ran on a clean checkout of it, in a
+folder of its own with an empty ``build/``: every level synthesized, placed, routed and written to
+GDS and views, the sign-off command's whole run of each level (the two partitions side by side,
+then the top) and the project's own checks.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS hau_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS hau_finish: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN hau_top (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+            fail drop/VDD: 3.8091 % (at most 2), 26.7 mV at u_bank2 (124.494, 79.497) [open: tool: ...]
+            fail drop/VSS: 3.8694 % (at most 2), 27.1 mV at u_bank2 (124.494, 79.113) [open: tool: ...]
+
+The top's figures: setup +2.77 ps, hold +2.77 ps, 505.45 mW; the partitions' are those of the
+closure runs (bank +1.96 / +0.67 ps, 89.2 mW; finish +13.3 / +0.12 ps, 132.6 mW). The design is
+not signed off: the top's static drop rows stay open as faults of the command's model
+(``runs/closure.rst``).
+
+The lock check is not applicable in the release folder, which has no locked limits beside it to
+compare with; the runs in the project's own checkout compare them and pass.
+
+Own checks
+----------
+
+``make checks`` in the same folder::
+
+    pass flat-timing      (setup +3.9 ps SS, hold +1.9 ps FF, both modes)
+    pass clock-tree
+    FAIL cell-mix         (finish utilization 65.1%; hold cells pass at every level and 2.25% over the design)
+    pass four-state
+    pass scan-shift
+    pass latency
+    FAIL bus-budget       (14 parts over budget, listed in the bus plan)
+    pass ir-budget        (2.03% VDD, 1.94% VSS, at most 3%)
+
+Both misses stand in ``signoff/pending``.
+
+The same layouts
+----------------
+
+The release builds the layouts that the closure runs of a4b6666 judged (``runs/closure.rst``): the
+final DEF of each level has the same bytes (SHA-256 beginning 0e69c31d for the bank, 879d1c26 for
+the finish partition and e0bfcbfc for the top). Commits after a4b6666 change the
+sign-off recipe, documents and the own checks only.
+
+One bank master in four placements
+----------------------------------
+
+``u_bank0`` to ``u_bank3`` are four instances of the master ``hau_bank``, each placed R0 in the top's
+DEF (``u_bank0`` at (24.000, 170.304) um, ``u_bank1`` at (235.008, 170.304), ``u_bank2`` at
+(24.000, 1.920), ``u_bank3`` at (235.008, 1.920)). The top reads one LEF and one set of Liberty
+views for them (``build/hau_bank/abstract``), and its GDS takes the one ``build/hau_bank/final.gds``
+for all four, the file that the bank's own whole run judged.
+
+Release bars
+------------
+
+``signoff run --release`` was run as time allowed:
+
+- ``hau_bank``: ``SIGNOFF PASS hau_bank: 28 passed`` in the first release folder (commit 375f80a,
+  the same layouts).
+- ``hau_finish``: ``SIGNOFF PASS hau_finish: 28 passed`` in the first release folder.
+- ``hau_top``: not run. It cannot pass while its static drop rows stand open, since the release
+  bars allow nothing open.
+
+A first ``make signoff`` on a clean checkout of 375f80a ran each partition's whole run twice (a
+fault of the recipe, mended in 9f26443), and the second bank run was stopped by the machine's
+memory while a third run stood beside it. Its first partition runs passed; its top did not run.

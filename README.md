@@ -7,38 +7,41 @@ credit-based fills), rebuilds the hit point and normal in the finish partition, 
 record per hit, out of order by tag. It is built in ASAP7 at 1.47 GHz (680 ps) as three levels:
 `hau_bank` (one layout placed four times), `hau_finish` and `hau_top`.
 
-![hau_top after routing](runs/hau_top_final.png)
+![Overview of the routed top: the four bank partitions and the finish partition (blue outlines), their SRAMs and register files (orange), and the top's own wires in the channels and strips (M4 purple, M5 red, M6 blue, M7 teal)](runs/hau_top_overview.png)
 
 The specification is `doc/plan.rst` with `doc/interface.rst`; the review table is
 `doc/design_review.rst`, the bus plan `doc/bus_plan.rst` and the notes for chip integration
-`doc/integration.rst`.
+`doc/integration.rst`. The closure of the first full pass is recorded in `runs/closure.rst`.
 
 ## Targets and results
 
-Figures come from the layouts of commit 236257f: the bank and the finish partition are those of
-85d348e (later commits leave their DEF unchanged and write the same GDS), the top that of 236257f,
-all built by `make -j3 views THREADS=4`. Sign-off figures come from the whole run of each level on
-those layouts, own-check figures from `make checks` on them (`runs/signoff.rst`).
+Release 1.0 is commit 9f26443. Its figures come from `make signoff` run on a clean checkout of
+that commit (`runs/release.rst`): every level rebuilt to GDS, the sign-off command's whole run of
+each level and the project's own checks (`make checks`). Its layouts are those of a4b6666, which
+the closure runs judged (`runs/closure.rst`); later commits change the sign-off recipe, documents
+and checks only.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | spread hits | at least 666 per kcycle | 667 | whole runs, bench `+test=workload` |
 | gathered hits | at least 166 per kcycle | 167 | whole runs, bench `+test=gathered` |
-| intake port to far bank queue | at most 4 cycles | 3 | `make latency` (RTL of 58322e1) |
+| intake port to far bank queue | at most 4 cycles | 3 | `make latency` |
 | fill port to far segment SRAM write | at most 5 cycles | 3 | `make latency` |
 | bank result register to finish input | at most 4 cycles | 2 | `make latency` |
 | bus latencies of the bus plan | as planned | all 21 as planned | `make latency` |
+| outline, bank / finish / top | 32,000 / 28,900 / 189,100 um2 | 31,838 / 28,748 / 188,131 um2 | whole runs |
 | setup / hold, bank | 0 / 0 | +1.96 / +0.67 ps | bank whole run |
-| setup / hold, finish | 0 / 0 | +11.5 / +2.6 ps | finish whole run |
-| setup / hold, top (partitions by their views) | 0 / 0 | +5.3 / +3.9 ps | top whole run |
-| flat timing, both levels | 0 / 0 | setup +12.8 ps SS, hold -0.3 ps FF | `make checks` |
-| clock insertion from the corner pin | at most 650 ps | 587.2 ps SS, 403.8 ps FF | `make checks` |
-| skew across both levels | at most 120 ps | 72.9 ps SS, 56.5 ps FF | `make checks` |
-| hold buffers | under 7% of cell area | bank 1.89%, finish 3.03%, top 8.04% | `make checks` |
-| SLVT share | at most 35% of cells | bank 17.6%, finish 15.1%, top 16.7% | `make checks` |
-| utilization after routing | bank 62%, finish 64% | 61.8%, 65.8% | `make checks` |
-| static IR drop | 1.0% a partition, 2.0% the top | bank 0.79%, finish 1.07%, top 3.81% (its own cells 1.26%) | whole runs |
-| power, workload | no limit | bank 89.2 mW, finish 133.1 mW, whole design 506.3 mW | whole runs |
+| setup / hold, finish | 0 / 0 | +13.3 / +0.12 ps | finish whole run |
+| setup / hold, top (partitions by their views) | 0 / 0 | +2.8 / +2.8 ps | top whole run |
+| flat timing, both levels, SS and FF, both modes | 0 / 0 | setup +3.9 ps SS, hold +1.9 ps FF | `make checks` |
+| clock insertion from the corner pin | at most 650 ps | 577.9 ps SS, 399.5 ps FF | `make checks` |
+| skew across both levels | at most 120 ps | 69.5 ps SS, 49.3 ps FF | `make checks` |
+| hold cells | under 7% of cell area | bank 1.89%, finish 2.24%, top 6.64%, whole design 2.25% | `make checks` |
+| SLVT share | at most 35% of cells | bank 17.6%, finish 13.9%, top 6.5% | `make checks` |
+| utilization after routing | bank 62%, finish 64% (within a point) | 61.8%, 65.1% | `make checks` |
+| static IR drop | 1.0% a partition, 2.0% the top | bank 0.79%, finish 0.68%, top 3.81% at the partitions' centre nodes (its own cells 1.25%) | whole runs |
+| drop from bump to cell (own check in place of the top's figure) | at most 3% | 2.03% VDD, 1.94% VSS | `make checks` |
+| power, workload | no limit | bank 89.2 mW, finish 132.6 mW, whole design 505.5 mW | whole runs |
 | mutants, all / control | 26 of 30 / 14 of 20 | bank 96.7% / 100%, finish 90% / 100%, top 100% / 85% | whole runs, `runs/mutants.rst` |
 | coverage, lines and branches | 90% | 100% at every level | whole runs |
 | scan chains | at most 2,000 flops each | bank 873, finish 1,594, top 846; shift passes | `make checks` |
@@ -46,38 +49,44 @@ those layouts, own-check figures from `make checks` on them (`runs/signoff.rst`)
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit 58322e1, the last commit that changed `rtl/`. The whole
-runs and own checks since call for no RTL change. From here on every RTL change needs a reason
-from a report, a review or a failing test, given in its commit message.
+**Dinajpur-HAU 1.0 is not signed off.** `SIGNOFF PASS hau_bank` and `SIGNOFF PASS hau_finish`;
+`SIGNOFF OPEN hau_top`, where every check but the static drop passes and the drop rows stand open
+as a fault of the command's model (below), in the release run of 9f26443. With the release bars
+(`signoff run --release`) the bank and the finish partition pass; the top was not run with them,
+since they allow nothing open. The RTL is frozen at commit 58322e1; every RTL change
+from there needs a reason from a report, a review or a failing test in its commit message, and
+none has been made.
 
 Closed:
 
 - Specification, interface, bus plan with partition port budgets, review table (R1 to R15).
-- Reference model, generated cases, RTL of every level at full size; the testbench's 11 runs pass
-  at every level under the sign-off command, with mutants and 100% coverage.
-- Synthesis, scan, floorplan, power grid, placement, clock trees, routing, GDS and hand-off views
-  at every level, with no router marker; equivalence of the routed netlists with the RTL.
-- `SIGNOFF PASS hau_bank`, whole run on the layout of 85d348e.
-- Own checks of insertion and skew, SLVT share, four-state simulation, scan shift and latencies.
+- Reference model, generated cases and the RTL of every level at full size; the testbench's 11
+  runs pass at every level under the sign-off command, with mutants over the bars and 100%
+  coverage. Every mutant survivor has its written argument in `runs/mutants.rst`: none can be told
+  apart from the RTL at the top's ports.
+- Synthesis, scan, floorplan, power grid, placement, clock trees, routing, ECO, GDS and hand-off
+  views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) at every level, with
+  no router marker; equivalence of the routed netlists with the RTL.
+- `SIGNOFF PASS` at the bank and the finish partition, within the outline goals.
+- Own checks: flat timing of both levels in both modes at SS and FF, insertion and skew, hold
+  cells (every level and the whole design), SLVT share, four-state simulation, scan shift,
+  latencies, and the static drop from bump to cell.
 
-Open (every miss stands in `signoff/pending` with its figure):
+Open (each stands in `signoff/pending` with its figure and cause):
 
-- Finish partition: static drop 1.07% at a clock buffer beside the register files (limit 1.0%);
-  `SIGNOFF OPEN hau_finish`, every other check passes. A trial with M5 straps every 2.7 um read
-  0.51% and is not in the flow.
-- Top: static drop 3.81% and 3.87% (limit 2.0%), at the partitions' centre nodes, where the IR run
-  draws each partition's whole power; the top's own cells read 1.26% and 1.15%.
-  `SIGNOFF FAIL hau_top`: 27 checks pass, ir failed (the run came before its rows were listed in
-  `signoff/pending` and has not been repeated) and levels stands open on the finish partition's
-  open run.
-- Flat hold at FF -0.3 ps at one endpoint (res_ready into the finish partition's result
-  registers), the top's hold buffers at 8.04% of its cell area (mostly on the fill and intake port
-  paths) and the finish utilization at 65.8%.
-- Mutant survivors without a test: the finish adder's exact-zero test (survivor 11) and the top's
-  survivors listed in `runs/mutants.rst`.
-- The sign-off command's DRC ran on a sample of each die's windows (68 of 336 at the bank, 389 of
-  1,944 at the top) and does not judge the rules that stock blocks break too (12 at the bank, 17 at
-  the top); the other windows and those rules were not checked.
+- Top static drop: 3.81% on VDD and 3.87% on VSS against 2.0%, at the partitions' centre nodes.
+  The sign-off command loads each partition as one sink per supply pin stripe at its centre
+  column, and most of the drop lies on the last microns of pin and on the M8 that carries the
+  lumped column (`runs/closure.rst`), so the rows start with `tool:`. The project's own check
+  stands in: from the bumps to the worst cell of any partition, at most 2.03% on VDD and 1.94% on
+  VSS, against 3%.
+- Finish partition utilization 65.1% after routing, against 64% within a point; four attempts at
+  the clock tree and the repairs are recorded.
+- Bus budgets: 14 parts of buses driven or received by the top's own registers are over the bus
+  plan's channel or receiver budgets (11 at SS, 3 at FF); every flat path meets timing.
+- The sign-off command's DRC ran on a sample of each die's windows (389 of 1,944 at the top) and
+  does not judge the rules that stock blocks break too; its LVS traces metal and vias to the
+  cells' pins, since the kit has no LVS deck, and extracts no device. The rest was not checked.
 
 ## Building and testing
 
@@ -86,8 +95,8 @@ every level, coverage included, then the model and unit checks, the latency benc
 full size: every level through detailed routing, GDS and its views, with `signoff run --early` at
 every level, the floorplan and scan check (and its planted-fault test), the sign-off command's
 macro, grid, routing, parasitics and slack checks on each routed level, where any miss that
-`signoff/pending` does not list fails, and equivalence of the routed netlists with the RTL. A CI
-trial of 77b0ddd took 57 minutes; CI of 6cd0007 took 45 minutes. `make checks` runs the project's own checks; `make signoff`
+`signoff/pending` does not list fails, and equivalence of the routed netlists with the RTL. CI took
+1,544 s on the commits of stop 7 (2c684b6). `make checks` runs the project's own checks; `make signoff`
 rebuilds every level to GDS and runs the sign-off command in full, then the own checks.
 
 The project needs the installed `signoff` command (the project's sign-off), the team's synthesis,
