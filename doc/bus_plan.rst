@@ -159,6 +159,25 @@ partition stay above the 230 ps of a receiver. The top ports carry the external 
 notes, section Port budgets, and in scan shift mode every partition port carries the same budget as
 the top ports.
 
+The split lets each partition close alone against its own port budgets. A hop between a partition
+and the top's own registers is different, because the top owns the register, its logic and the
+wire up to the partition pin. Where the top launches, its share is the driver side and the
+channel together, 200 + 230 = 430 ps, and the receiving partition keeps its 230 ps. Where the top
+captures, its share is the channel and the receiver side, 430 ps, and the driving partition keeps
+its 230 ps. The total stays 660 ps.
+
+The top times such a hop over the whole path, through the partition's timing view, and would
+meet setup with the partition's side well under 230 ps while its own share ran over 430 ps. Its
+layout therefore sees its share as a setup uncertainty (``flow_budgets`` in the top's settings).
+The clock pins of the banks carry 145 ps, 125 ps more than the clock's 20 ps, because a hop that
+the top launches meets its 430 ps when the whole path keeps 230 ps less the bank's receiver side,
+at least 119.4 ps (park lane B on the layouts of a4b6666), so 110.6 ps of slack. The registers of
+the request FIFOs carry 165 ps, because the line requests leave a bank 97.2 ps after its
+register's clock, so the top's side keeps 132.8 ps of slack. Both keep 12 to 14 ps above these
+figures. The banks' scan inputs keep the clock's own uncertainty. The committed constraints
+do not carry these figures, so the views and the sign-off runs time the ports against the plain
+budgets.
+
 The bus budget check (``make check-bus-budget``) takes the worst setup path of every hop of a bus,
 from one register stage to the next, in flat timing of both levels and splits it at the partition
 pins. The driver side runs from the launch clock at the register to the last cell of the driving
@@ -168,8 +187,10 @@ buffers, and the clock skew (the late launch arrival less the early capture arri
 path credit). Where the top's own registers drive or receive, the top's side is the register and
 the gates of its own logic, and only its buffers and inverters count as channel. A hierarchical pin
 has no timing point, so the short wires between a partition's port cells and its pins count as
-channel too. The three parts and the slack add up to 660 ps, and a hop over budget on any part
-fails even where its flat path meets timing.
+channel too. The three parts and the slack add up to 660 ps. A hop between two partitions is
+judged on each part, and a hop from or into the top's own registers on the top's share of 430 ps
+and the partition's side of 230 ps. A hop over its budget fails even where its flat path meets
+timing.
 
 Bus budgets of the routed layouts
 ---------------------------------

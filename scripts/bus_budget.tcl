@@ -35,6 +35,9 @@ if {$clock_tree_built} {
 # BUDGETS
 set budget {driver 230 channel 200 receiver 230}
 set period_budget 660
+# On a hop that the top launches, its register, logic and wire to the partition pin are all the
+# top's, so driver and channel share 430 ps. On a hop that the top captures, channel and receiver.
+set top_budget 430
 
 # LINKS
 # Every hop of a bus from one register stage to the next: bus, driving side, receiving side and the
@@ -213,14 +216,25 @@ foreach {bus driver receiver patterns} $links {
     }
     lassign $split driver wire skew receiver
     set channel [expr {$wire + $skew}]
-    foreach segment {driver channel receiver} {
-      set figure [set $segment]
-      set limit [dict get $budget $segment]
+    set detail [format " (wire %.1f, skew %.1f)" $wire $skew]
+    if {$driver_level eq "top"} {
+      set parts [list "driver and channel" [expr {$driver + $channel}] $top_budget \
+        [format " (driver %.1f, channel %.1f%s)" $driver $channel $detail] \
+        receiver $receiver [dict get $budget receiver] ""]
+    } elseif {$receiver_level eq "top"} {
+      set parts [list driver $driver [dict get $budget driver] "" \
+        "channel and receiver" [expr {$channel + $receiver}] $top_budget \
+        [format " (channel %.1f%s, receiver %.1f)" $channel $detail $receiver]]
+    } else {
+      set parts [list driver $driver [dict get $budget driver] "" \
+        channel $channel [dict get $budget channel] $detail \
+        receiver $receiver [dict get $budget receiver] ""]
+    }
+    foreach {segment figure limit text} $parts {
       set result [expr {$figure > $limit ? "FAIL" : "pass"}]
       if {$result eq "FAIL"} { incr failed }
-      set detail [expr {$segment eq "channel" ? [format " (wire %.1f, skew %.1f)" $wire $skew] : ""}]
       puts $report [format "%s %s setup %s, %s %.1f ps%s, budget %d, margin %.1f" \
-        $result $corner $link $segment $figure $detail $limit [expr {$limit - $figure}]]
+        $result $corner $link $segment $figure $text $limit [expr {$limit - $figure}]]
     }
 
     # The three parts and the slack must add up to the period less the uncertainty that the
