@@ -7,6 +7,7 @@ load_kit_corners
 read_db $build/route.odb
 set clock_tree_built 1
 load_constraints
+apply_flow_budgets
 set_propagated_clock [all_clocks]
 
 # PORT HOLD MARGIN
@@ -83,6 +84,62 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin {*}$hold_options
 set_dont_use $hold_cells
 
+# HOLD LEFT BY THE REPAIR
+# The repair leaves an end whose whole window is narrower than both margins, and pads nothing
+# there: in the top built with the flow budgets, intake1_valid into the intake's
+# occupancy count kept 11 ps of setup and -4.3 ps of hold, the setup through the other lane's
+# valid. Such an end gets delay cells at the pin of its hold path that has the most setup slack,
+# one at a time, the smallest that restores the margin or the largest that keeps setup.
+set delay_cells [lsort -dictionary $hold_cells]
+set padded {}
+unset_dont_use $hold_cells
+foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$hold_margin - 0.05}] \
+    -group_path_count 50 -endpoint_path_count 1] {
+  set end [get_property $path_end endpoint]
+  for {set round 0} {$round < 3} {incr round} {
+    set hold [get_property $end slack_min]
+    if {$hold >= $hold_margin} break
+    set best {}
+    set best_setup -1e9
+    foreach point [get_property [lindex [find_timing_paths -to $end -path_delay min] 0] points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} continue
+      if {[get_property $pin is_register_clock]} continue
+      set setup [get_property $pin slack_max]
+      if {$setup > $best_setup} {
+        set best $pin
+        set best_setup $setup
+      }
+    }
+    # The smallest delay cell takes about 20 ps at SS.
+    if {$best eq {} || $best_setup < $eco_setup_margin + 25} break
+    set added {}
+    foreach cell $delay_cells {
+      if {$added ne {}} {
+        replace_cell $added $cell
+      } else {
+        set added [insert_buffer -buffer_cell $cell -load_pins [list $best] -buffer_name hold_left \
+          -net_name hold_left]
+      }
+      if {[get_property $best slack_max] < $eco_setup_margin} {
+        set index [lsearch -exact $delay_cells $cell]
+        if {$index > 0} {
+          replace_cell $added [lindex $delay_cells [expr {$index - 1}]]
+        }
+        break
+      }
+      if {[get_property $end slack_min] >= $hold_margin} break
+    }
+    if {[get_property $best slack_max] < $eco_setup_margin} {
+      puts "hold left: [get_full_name $end], setup at [get_full_name $best] under the margin"
+      break
+    }
+    lappend padded "[get_full_name $end] [get_full_name $best] [get_property $added ref_name]"
+  }
+}
+set_dont_use $hold_cells
+puts "hold left by the repair, padded: [llength $padded] $padded"
+
 # The ports' own minimum delays again, so that the pins below are judged as the sign-off command
 # and flat timing judge them.
 move_port_minimums 0
@@ -134,6 +191,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "partition pin drivers resized for hold: [llength $resized_drivers] $resized_drivers"
+if {[info exists merge_macro_ties] && $merge_macro_ties} {
+  source flow/tie_merge.tcl
+}
 detailed_placement
 check_placement
 global_route -end_incremental

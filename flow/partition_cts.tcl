@@ -31,6 +31,10 @@ foreach iterm $macro_clock_pins {
   hang_on_register_tree $iterm
 }
 puts "macro clock pins on the register tree: [llength $macro_clock_pins]"
+if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
+  source flow/scan_reorder.tcl
+  detailed_placement
+}
 set_propagated_clock [all_clocks]
 
 # REPAIR AFTER THE TREE

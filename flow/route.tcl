@@ -7,6 +7,7 @@ load_kit_corners
 read_db $build/cts.odb
 set clock_tree_built 1
 load_constraints
+apply_flow_budgets
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE

@@ -31,6 +31,8 @@ set place_density 0.70
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 40
+# Neighbours in a scan chain on one leaf of the tree need no hold cells between them.
+set scan_order_by_leaf 1
 
 # REPAIR
 # Hold is repaired with 5 ps in hand, since flat timing reads hold inside a block a few
@@ -43,5 +45,6 @@ set port_hold_extra {* 4}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING
+set merge_macro_ties 1
 set route_adjustment 0.25
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

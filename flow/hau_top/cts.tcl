@@ -6,6 +6,7 @@ source flow/$level/setup.tcl
 load_kit_corners
 read_db $build/place.odb
 load_constraints
+apply_flow_budgets
 set_wire_rc -clock -layer M5
 
 # TRUNK
@@ -48,6 +49,7 @@ set_propagated_clock [all_clocks]
 # The port budgets count from the registers' mean clock arrival, so the constraints are read again.
 set clock_tree_built 1
 load_constraints
+apply_flow_budgets
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -6,6 +6,7 @@ source flow/$level/setup.tcl
 load_kit SS
 read_db $build/floorplan.odb
 load_constraints
+apply_flow_budgets
 
 # FIRST GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density

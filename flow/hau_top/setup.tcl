@@ -38,6 +38,21 @@ set hold_margin 5
 set port_hold_extra {* 4}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# FLOW BUDGETS
+# The top's own hops get the top's side of the bus plan's budget, 430 ps (apply_flow_budgets).
+# Into a bank, the bank's receiver side of the top's hops was 119.4 ps at least (park lane B, the
+# bus budget check on the layouts of a4b6666), so a hop that the top launches meets 430 ps where
+# its whole path keeps 230 - 119.4 = 110.6 ps: 125 ps more uncertainty than the clock's 20 keeps
+# that and 14 ps besides. Out of a bank, the line requests leave the bank 97.2 ps after its
+# register's clock (the same run), so the request FIFOs' registers keep 230 - 97.2 = 132.8 ps:
+# 145 ps more. The bank's scan inputs, timed in this mode through its view only, keep the clock's
+# own uncertainty.
+set flow_budgets {
+  capture u_bank*/clk 145
+  from {u_bank*/req_n_own_out[*] u_bank*/req_n_fwd_out[*]} 165
+}
+set flow_budget_exempt {u_bank*/scan_in[*] 125}
+
 # ROUTING
 set route_adjustment 0.25
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
