@@ -292,6 +292,20 @@ check-latency-fault: $(TB_CELLS)
 	  echo "check-latency-fault: no verdict, see $$log"; false; \
 	fi
 
+# MODULE AREA
+# Cells and cell area of every level by RTL module, synthesized and routed, against the plan. It is
+# a report, not one of the checks, and fails on an input it can't read or on cells that it can't
+# place in a module.
+MODULE_AREA_LEFS = $(GDS_LEFS) $(foreach p,$(PARTITIONS),$(B)/$(p)/abstract/$(p).lef)
+.PHONY: module-area
+
+module-area:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/module_area.py --build $(B) $(addprefix --level ,$(LEVELS)) $(addprefix --lef ,$(MODULE_AREA_LEFS)) \
+	  > $(CHECKS)/module_area.txt; status=$$?; \
+	  if [ -s $(CHECKS)/module_area.txt ]; then cat $(CHECKS)/module_area.txt; else rm -f $(CHECKS)/module_area.txt; fi; \
+	  exit $$status
+
 # ALL CHECKS
 # Every check runs even after one fails; the summary lists each one's verdict.
 checks:
