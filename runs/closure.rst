@@ -202,5 +202,5 @@ told apart from the frozen RTL at the top's ports, and each has its written argu
 CI time
 -------
 
-CI took 1,544 s at stop 7 (``make ci``: function checks at ``-j3``, then the flow of all levels to
+The CI run of 2c684b6 took 1,544 s (``make ci``: function checks at ``-j3``, then the flow of all levels to
 their views at ``-j3`` with four threads each). The checks are unchanged.

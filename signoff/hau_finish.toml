@@ -90,7 +90,8 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 # The top bits of a few partial product rows are constant, and synthesis names those registers
 # after the row (partial_q[5][26]) where the RTL reader names them after the bit (partial_q[26]), so
 # the rtl check pairs five of them with nothing and cannot decide the 16 registers they feed.
-# eqcheck proves the routed netlist equal to the RTL with every register free (make equivalence).
+# The equivalence check of make equivalence proves the routed netlist equal to the RTL with every
+# register free.
 [[retimed]]
 registers = ["u_pipe.axis_normal*.u_scale.*", "u_pipe.u_reciprocal.u_first_product.*"]
 reason = "constant partial product bits named by row in the netlist and by bit in the RTL; the routed netlist is proved equal to the RTL by make equivalence"
