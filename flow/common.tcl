@@ -142,6 +142,49 @@ proc apply_flow_budgets {} {
   }
 }
 
+# HOLD AT WIDE INPUT STEMS
+# Hold repair pads every end of a wide input on its own: fill_valid took 440 delay cells before the
+# enables of the fill registers (31 um2 in the top of 8614351). A port of hold_stem_ports whose ends
+# miss the hold margin gets one delay cell after its port buffer instead, the largest that keeps
+# its setup slack above the margin or else the smallest, and the repairs then mend what is left.
+proc pad_input_stems {} {
+  global hold_stem_ports hold_cells hold_margin setup_margin
+  if {![info exists hold_stem_ports]} return
+  set block [ord::get_db_block]
+  set cells [lsort -decreasing -dictionary $hold_cells]
+  set padded {}
+  unset_dont_use $hold_cells
+  foreach name $hold_stem_ports {
+    set net [[$block findBTerm $name] getNet]
+    set buffer {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq {}} continue
+    set stem [get_pins [$buffer getName]/Y]
+    set hold [get_property $stem slack_min]
+    if {$hold >= $hold_margin} continue
+    set added {}
+    foreach cell $cells {
+      if {$added eq {}} {
+        set added [insert_buffer -buffer_cell $cell -net [get_nets -of_objects $stem] \
+          -buffer_name hold_stem -net_name hold_stem]
+      } else {
+        replace_cell $added $cell
+      }
+      if {[get_property $stem slack_max] >= $setup_margin + 5} break
+    }
+    if {[get_property $stem slack_max] < $setup_margin + 5} {
+      puts "hold stem: $name keeps [get_property $added ref_name] under the setup margin, for the setup repair"
+    }
+    lappend padded "$name [get_property $added ref_name]"
+  }
+  set_dont_use $hold_cells
+  puts "hold at input stems: $padded"
+}
+
 proc save_stage {name} {
   global build
   write_db $build/$name.odb

@@ -21,6 +21,7 @@ report_stage_timing global_route global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+pad_input_stems
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 set_dont_use $hold_cells

@@ -37,6 +37,7 @@ set hold_margin 5
 # finish partition's whole run of 31ee5da read input hold 8.4 ps worse at SS than the flow did.
 set port_hold_extra {* 4}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_stem_ports {fill_valid intake0_valid intake1_valid req_ready}
 
 # FLOW BUDGETS
 # The top's own hops get the top's side of the bus plan's budget, 430 ps (apply_flow_budgets).
