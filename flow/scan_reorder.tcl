@@ -113,17 +113,29 @@ dict for {port head} $first {
   }
   set last [lindex $order end]
   if {[scan_source $out_net] ne $last} {
-    # the chain's last link: the first cell after the old last flop, or the port itself
-    set tail $out_net
-    while {[set driver [net_driver $tail]] ne "" && ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
-      set input [[$driver getInst] findITerm A]
-      set tail_load $input
-      set tail [$input getNet]
+    # The chain's last link is moved at the cell nearest the flop whose output, and that of every
+    # cell after it, reaches scan_out alone: the cells before it may drive logic too.
+    set moved_pin {}
+    set net $out_net
+    while {[set driver [net_driver $net]] ne "" && ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} break
+      set moved_pin [[$driver getInst] findITerm A]
+      set net [$moved_pin getNet]
     }
-    if {[info exists tail_load]} {
-      $tail_load disconnect
-      $tail_load connect [qn_net $last]
-      unset tail_load
+    # inverters left out between the old last flop and the moved pin
+    set skipped 0
+    while {[set driver [net_driver $net]] ne "" && ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+      if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+        set skipped [expr {!$skipped}]
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$skipped} {
+      error "scan reorder: chain $index would change its polarity at scan_out"
+    }
+    if {$moved_pin ne {}} {
+      $moved_pin disconnect
+      $moved_pin connect [qn_net $last]
     } else {
       $scan_out disconnect
       $scan_out connect [qn_net $last]
