@@ -130,15 +130,23 @@ dict for {port head} $first {
       }
       set net [[[$driver getInst] findITerm A] getNet]
     }
+    # an odd count left out is made up by an inverter after the new last flop
+    set tail_net [qn_net $last]
     if {$skipped} {
-      error "scan reorder: chain $index would change its polarity at scan_out"
+      set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] "scan_tail_$index"]
+      lassign [$last getLocation] x y
+      $inverter setLocation $x $y
+      $inverter setPlacementStatus PLACED
+      [$inverter findITerm A] connect $tail_net
+      set tail_net [odb::dbNet_create $block "scan_tail_${index}_net"]
+      [$inverter findITerm Y] connect $tail_net
     }
     if {$moved_pin ne {}} {
       $moved_pin disconnect
-      $moved_pin connect [qn_net $last]
+      $moved_pin connect $tail_net
     } else {
       $scan_out disconnect
-      $scan_out connect [qn_net $last]
+      $scan_out connect $tail_net
     }
     incr relinked
   }
