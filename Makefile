@@ -34,6 +34,9 @@ pdn_script_hau_top := flow/hau_top/pdn.tcl
 cts_script_hau_bank := flow/partition_cts.tcl
 cts_script_hau_finish := flow/partition_cts.tcl
 cts_script_hau_top := flow/hau_top/cts.tcl
+# files that a stage's script sources, beside the level's own
+cts_sources := flow/scan_reorder.tcl
+eco_sources := flow/tie_merge.tcl
 abstract_views = $(B)/$(1)/abstract/$(1).lef $(foreach c,SS TT FF,$(B)/$(1)/abstract/$(1)_$(c).lib)
 
 # SYNTHESIS
@@ -76,7 +79,7 @@ $(B)/$(1)/place.odb: $(B)/$(1)/place.sha
 	@cat $(B)/$(1)/place.wns.txt
 place-$(1): $(B)/$(1)/place.odb
 
-$(eval $(call stamp_rule,$(B)/$(1)/cts.sha,$(B)/$(1)/place.odb $(FLOW_COMMON) $(call level_scripts,$(1)) $(cts_script_$(1)) constraints/$(1)_func.sdc $(foreach p,$(partitions_$(1)),$(call abstract_views,$(p))),$(THREADS) $(LAYOUT_HOLD_OPTIONS)))
+$(eval $(call stamp_rule,$(B)/$(1)/cts.sha,$(B)/$(1)/place.odb $(FLOW_COMMON) $(call level_scripts,$(1)) $(cts_script_$(1)) $(cts_sources) constraints/$(1)_func.sdc $(foreach p,$(partitions_$(1)),$(call abstract_views,$(p))),$(THREADS) $(LAYOUT_HOLD_OPTIONS)))
 $(B)/$(1)/cts.odb: $(B)/$(1)/cts.sha
 	@echo "clock tree: $(1)"
 	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,$(cts_script_$(1)),$(B)/$(1)/cts.log)
@@ -90,7 +93,7 @@ $(B)/$(1)/route.odb: $(B)/$(1)/route.sha
 	@cat $(B)/$(1)/repaired_route.wns.txt
 route-$(1): $(B)/$(1)/route.odb
 
-$(eval $(call stamp_rule,$(B)/$(1)/eco.sha,$(B)/$(1)/route.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/eco.tcl constraints/$(1)_func.sdc $(foreach p,$(partitions_$(1)),$(call abstract_views,$(p))),$(THREADS) $(LAYOUT_HOLD_OPTIONS)))
+$(eval $(call stamp_rule,$(B)/$(1)/eco.sha,$(B)/$(1)/route.odb $(FLOW_COMMON) $(call level_scripts,$(1)) flow/eco.tcl $(eco_sources) constraints/$(1)_func.sdc $(foreach p,$(partitions_$(1)),$(call abstract_views,$(p))),$(THREADS) $(LAYOUT_HOLD_OPTIONS)))
 $(B)/$(1)/eco.odb: $(B)/$(1)/eco.sha
 	@echo "repair on extracted wires: $(1)"
 	@$(call layout_env,$(1),$(partitions_$(1))) $$(call run_layout,flow/eco.tcl,$(B)/$(1)/eco.log)

@@ -92,53 +92,20 @@ proc keep_gate_enables {} {
 # FLOW BUDGETS OF THE TOP'S OWN HOPS
 # The top times a hop between its own registers and a partition over the whole path, through the
 # partition's timing view, while the bus plan (section Port budgets) gives the top's side of such a
-# hop 430 ps alone: driver and channel where the top launches, channel and receiver where it
-# captures. A level that sets flow_budgets, triples of a kind, a pin pattern and a setup
-# uncertainty in ps, times its layout against them: "capture" sets the uncertainty at the
-# partitions' clock pins named, so that every path into them keeps that much less than the period
-# less the partition's own receiver side; "from" sets it at the clock pins of the registers that
-# the partition pins named feed. The pins of flow_budget_exempt, pairs of a pattern and the time
-# that the budget adds there, keep their own requirement by a maximum delay of the period and that
-# time. Only the layout's repairs see these: the committed constraints, which the views and the
-# sign-off read, are unchanged.
+# hop 430 ps alone. A level that sets flow_budgets, pairs of partition pins and a time in ps, times
+# the paths through those pins against that time in place of the period, so that they keep the
+# slack that the partition's side leaves to the top's share. Only the layout's repairs see these:
+# the committed constraints, which the views and the sign-off read, are unchanged.
 proc apply_flow_budgets {} {
-  global flow_budgets flow_budget_exempt
+  global flow_budgets
   if {![info exists flow_budgets]} return
-  set period [get_property [get_clocks clk] period]
-  foreach {kind pattern uncertainty} $flow_budgets {
-    switch $kind {
-      capture {
-        set clock_pins [get_pins $pattern]
-      }
-      from {
-        set clock_pins {}
-        foreach cell [get_cells -of_objects [get_fanout -from [get_pins $pattern] -endpoints_only]] {
-          foreach pin [get_pins -of_objects $cell] {
-            if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock]} {
-              lappend clock_pins $pin
-            }
-          }
-        }
-        set clock_pins [lsort -unique $clock_pins]
-      }
-      default {
-        error "flow_budgets: unknown kind $kind"
-      }
+  foreach {pattern time} $flow_budgets {
+    set pins [get_pins $pattern]
+    if {![llength $pins]} {
+      error "flow_budgets: no pins match $pattern"
     }
-    if {![llength $clock_pins]} {
-      error "flow_budgets: no clock pins for $kind $pattern"
-    }
-    set_clock_uncertainty -setup $uncertainty $clock_pins
-    puts "flow budget: $kind $pattern, setup uncertainty $uncertainty ps at [llength $clock_pins] clock pins"
-  }
-  if {[info exists flow_budget_exempt]} {
-    foreach {pattern added} $flow_budget_exempt {
-      set pins [get_pins $pattern]
-      if {![llength $pins]} {
-        error "flow_budget_exempt: no pins match $pattern"
-      }
-      set_max_delay [expr {$period + $added}] -to $pins
-    }
+    set_max_delay $time -through $pins
+    puts "flow budget: $pattern, $time ps at [llength $pins] pins"
   }
 }
 

@@ -1,7 +1,9 @@
 # SCAN ORDER BY CLOCK LEAF
 # Each chain keeps its flops and its ends, and its flops are taken leaf by leaf of the built tree:
 # the leaves in the order that the chain first reaches them, the flops of a leaf in chain order.
-# A link between two flops of one leaf has no skew, so it needs no hold cells.
+# A link between two flops of one leaf has no skew, so it needs no hold cells. The last flop stays
+# last: the cells between it and scan_out may also drive logic (the read address of the register
+# files once lost a load when the tail was moved).
 set block [ord::get_db_block]
 
 proc is_scan_repeater {inst} {
@@ -100,6 +102,8 @@ dict for {port head} $first {
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
   }
   set order [concat {*}[dict values $leaves]]
+  set last [lindex $chain end]
+  set order [concat [lsearch -all -inline -not -exact $order $last] [list $last]]
 
   # LINKS
   for {set position 1} {$position < [llength $order]} {incr position} {
@@ -109,45 +113,6 @@ dict for {port head} $first {
     if {[scan_source [$si getNet]] eq $previous} continue
     $si disconnect
     $si connect [qn_net $previous]
-    incr relinked
-  }
-  set last [lindex $order end]
-  if {[scan_source $out_net] ne $last} {
-    # The chain's last link is moved at the cell nearest the flop whose output, and that of every
-    # cell after it, reaches scan_out alone: the cells before it may drive logic too.
-    set moved_pin {}
-    set net $out_net
-    while {[set driver [net_driver $net]] ne "" && ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} break
-      set moved_pin [[$driver getInst] findITerm A]
-      set net [$moved_pin getNet]
-    }
-    # inverters left out between the old last flop and the moved pin
-    set skipped 0
-    while {[set driver [net_driver $net]] ne "" && ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
-      if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
-        set skipped [expr {!$skipped}]
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-    # an odd count left out is made up by an inverter after the new last flop
-    set tail_net [qn_net $last]
-    if {$skipped} {
-      set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] "scan_tail_$index"]
-      lassign [$last getLocation] x y
-      $inverter setLocation $x $y
-      $inverter setPlacementStatus PLACED
-      [$inverter findITerm A] connect $tail_net
-      set tail_net [odb::dbNet_create $block "scan_tail_${index}_net"]
-      [$inverter findITerm Y] connect $tail_net
-    }
-    if {$moved_pin ne {}} {
-      $moved_pin disconnect
-      $moved_pin connect $tail_net
-    } else {
-      $scan_out disconnect
-      $scan_out connect $tail_net
-    }
     incr relinked
   }
   lappend chain_lengths [llength $order]

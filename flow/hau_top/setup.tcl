@@ -40,19 +40,25 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_stem_ports {fill_valid intake0_valid intake1_valid req_ready}
 
 # FLOW BUDGETS
-# The top's own hops get the top's side of the bus plan's budget, 430 ps (apply_flow_budgets).
-# Into a bank, the bank's receiver side of the top's hops was 119.4 ps at least (park lane B, the
-# bus budget check on the layouts of a4b6666), so a hop that the top launches meets 430 ps where
-# its whole path keeps 230 - 119.4 = 110.6 ps: 125 ps more uncertainty than the clock's 20 keeps
-# that and 14 ps besides. Out of a bank, the line requests leave the bank 97.2 ps after its
-# register's clock (the same run), so the request FIFOs' registers keep 230 - 97.2 = 132.8 ps:
-# 145 ps more. The bank's scan inputs, timed in this mode through its view only, keep the clock's
-# own uncertainty.
+# The top's own hops get the top's share of the bus plan's budget, 430 ps (apply_flow_budgets). A
+# hop into a bank meets it where the whole path keeps 230 ps less the bank's receiver side, and a
+# hop out of a bank where it keeps 230 ps less the bank's driver side: each group's path is timed
+# against the period less that slack and 10 ps more, 440 ps plus the side's least time in the bus
+# budget check on the layouts of a4b6666 (the bank's layout since 85d348e).
 set flow_budgets {
-  capture u_bank*/clk 145
-  from {u_bank*/req_n_own_out[*] u_bank*/req_n_fwd_out[*]} 165
+  {u_bank0/hit_w_in[*]} 636
+  {u_bank2/hit_w_in[*]} 586
+  {u_bank0/park_w_in[*]} 620
+  {u_bank2/park_w_in[*]} 559
+  {u_bank0/fill_n_in[*]} 577
+  {u_bank1/fill_n_in[*]} 582
+  {u_bank0/reqcr_n_in[*]} 582
+  {u_bank1/reqcr_n_in[*]} 572
+  {u_bank0/req_n_own_out[*] u_bank0/req_n_fwd_out[*]} 537
+  {u_bank1/req_n_own_out[*] u_bank1/req_n_fwd_out[*]} 537
+  {u_bank0/hitcr_w_out[*]} 577
+  {u_bank2/hitcr_w_out[*]} 577
 }
-set flow_budget_exempt {u_bank*/scan_in[*] 125}
 
 # ROUTING
 set route_adjustment 0.25
