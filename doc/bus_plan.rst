@@ -168,15 +168,16 @@ its 230 ps. The total stays 660 ps.
 
 The top times such a hop over the whole path, through the partition's timing view, and would
 meet setup with the partition's side well under 230 ps while its own share ran over 430 ps. Its
-layout therefore sees its share as a setup uncertainty (``flow_budgets`` in the top's settings).
-The clock pins of the banks carry 145 ps, 125 ps more than the clock's 20 ps, because a hop that
-the top launches meets its 430 ps when the whole path keeps 230 ps less the bank's receiver side,
-at least 119.4 ps (park lane B on the layouts of a4b6666), so 110.6 ps of slack. The registers of
-the request FIFOs carry 165 ps, because the line requests leave a bank 97.2 ps after its
-register's clock, so the top's side keeps 132.8 ps of slack. Both keep 12 to 14 ps above these
-figures. The banks' scan inputs keep the clock's own uncertainty. The committed constraints
-do not carry these figures, so the views and the sign-off runs time the ports against the plain
-budgets.
+layout therefore times the paths through each group of these partition pins against the period
+less the slack that the partition's side leaves, and 10 ps more (``flow_budgets`` in the top's
+settings). A hop into a bank meets 430 ps where its whole path keeps 230 ps less the bank's
+receiver side, so its group is timed against 440 ps plus the least receiver time of the group. A
+hop out of a bank is timed against 440 ps plus the least driver time. The times come from the
+bus budget check on the layouts of a4b6666, since the bank's layout has not changed since 85d348e:
+559 ps for park lane B into ``u_bank2`` (receiver 119.4 ps) up to 636 ps for the hit bus into
+``u_bank0``, and 537 ps for the line requests out of both north banks (driver 97.2 ps). The
+committed constraints do not carry these times, so the views and the sign-off runs time the ports
+against the plain budgets.
 
 The bus budget check (``make check-bus-budget``) takes the worst setup path of every hop of a bus,
 from one register stage to the next, in flat timing of both levels and splits it at the partition
@@ -196,91 +197,82 @@ Bus budgets of the routed layouts
 ---------------------------------
 
 We ran the bus budget check (``make checks``, check-bus-budget) in functional mode at SS and FF on
-the routed layouts of commit a4b6666, whose bank is the layout of 85d348e. The table gives the
-worst setup path of each hop at SS, where every part is tighter than at FF. Each part is given in
-ps with its margin to the budget in parentheses, and parts over budget are in bold. The last two
-columns are the hop's setup slack at SS and its worst hold slack at FF. The finish partition's
-result port reaches the top's ports through the east strip's buffers alone, so it is not a hop of
-any bus and is timed against its external budget in the top's own timing.
+the routed layouts of commit 3fac466, whose bank is the layout of 85d348e. The table gives the
+worst setup path of each hop at SS, where every part is tighter than at FF. Each judged part is
+given in ps with its margin to the budget in parentheses. On a hop from or into the top's own
+registers the top's share is judged, and its driver or receiver side and channel are given without
+a margin. The last two columns are the hop's setup slack at SS and its worst hold slack at FF. The
+finish partition's result port reaches the top's ports through the east strip's buffers alone, so
+it is not a hop of any bus and is timed against its external budget in the top's own timing.
 
-==============================  ===============  ====================  ===================  ==========  ==========
-hop                             driver, 230      channel, 200          receiver, 230        setup       hold
-                                                                                            slack SS    slack FF
-==============================  ===============  ====================  ===================  ==========  ==========
+==============================  ===============  ===============  ===============  =================  ==========  ==========
+hop                             driver, 230      channel, 200     receiver, 230    top's share, 430   setup       hold
+                                                                                                      slack SS    slack FF
+==============================  ===============  ===============  ===============  =================  ==========  ==========
 hit, north row
-west strip to ``u_bank0``       90.2 (139.8)     **249.5 (-49.5)**     196.5 (33.5)         123.8       58.6
-``u_bank0`` to ``u_bank1``      117.8 (112.2)    123.3 (76.7)          177.0 (53.0)         241.9       73.9
+west strip to ``u_bank0``       84.1             232.4            198.3 (31.7)     316.5 (113.5)      145.1       55.7
+``u_bank0`` to ``u_bank1``      117.8 (112.2)    130.7 (69.3)     177.0 (53.0)                        234.5       77.9
 hit, south row
-west strip to ``u_bank2``       59.9 (170.1)     **247.5 (-47.5)**     146.8 (83.2)         205.7       72.9
-``u_bank2`` to ``u_bank3``      117.8 (112.2)    123.1 (76.9)          177.0 (53.0)         242.1       70.6
+west strip to ``u_bank2``       60.5             253.3            145.8 (84.2)     313.8 (116.2)      200.4       73.1
+``u_bank2`` to ``u_bank3``      117.8 (112.2)    122.3 (77.7)     177.1 (52.9)                        242.8       67.1
 hit credits, north row
-``u_bank1`` to ``u_bank0``      140.9 (89.1)     64.3 (135.7)          111.9 (118.1)        343.0       73.6
-``u_bank0`` to west strip       137.6 (92.4)     105.1 (94.9)          **253.4 (-23.4)**    163.9       70.1
+``u_bank1`` to ``u_bank0``      140.9 (89.1)     58.5 (141.5)     111.9 (118.1)                       348.7       68.5
+``u_bank0`` to west strip       135.1 (94.9)     114.2            253.1            367.3 (62.7)       157.6       77.7
 hit credits, south row
-``u_bank3`` to ``u_bank2``      141.9 (88.1)     63.7 (136.3)          111.8 (118.2)        342.7       76.2
-``u_bank2`` to west strip       139.2 (90.8)     113.8 (86.2)          **260.4 (-30.4)**    146.5       83.8
+``u_bank3`` to ``u_bank2``      141.9 (88.1)     64.8 (135.2)     111.8 (118.2)                       341.6       79.4
+``u_bank2`` to west strip       134.4 (95.6)     89.1             268.2            357.3 (72.7)       168.3       79.9
 park lane A
-west strip to ``u_bank0``       84.5 (145.5)     170.3 (29.7)          180.6 (49.4)         224.6       66.3
-``u_bank0`` to ``u_bank1``      129.5 (100.5)    65.1 (134.9)          183.0 (47.0)         282.4       73.7
-``u_bank1`` to ``u_finish``     109.9 (120.1)    110.7 (89.3)          122.7 (107.3)        316.7       45.1
+west strip to ``u_bank0``       78.6             158.5            180.3 (49.7)     237.1 (192.9)      242.5       62.7
+``u_bank0`` to ``u_bank1``      114.8 (115.2)    151.3 (48.7)     130.2 (99.8)                        263.8       77.7
+``u_bank1`` to ``u_finish``     109.9 (120.1)    116.8 (83.2)     123.1 (106.9)                       310.2       51.3
 park lane B
-west strip to ``u_bank2``       103.4 (126.6)    **350.1 (-150.1)**    119.4 (110.6)        87.2        93.3
-``u_bank2`` to ``u_bank3``      129.5 (100.5)    65.0 (135.0)          183.0 (47.0)         282.6       70.7
-``u_bank3`` to ``u_finish``     109.9 (120.1)    120.5 (79.5)          124.5 (105.5)        305.2       49.6
+west strip to ``u_bank2``       93.8             272.1            147.4 (82.6)     365.9 (64.1)       146.7       95.8
+``u_bank2`` to ``u_bank3``      113.6 (116.4)    144.1 (55.9)     130.8 (99.2)                        271.5       67.2
+``u_bank3`` to ``u_finish``     109.9 (120.1)    123.4 (76.6)     122.6 (107.4)                       304.1       48.3
 result of u_bank0
-``u_bank0`` to ``u_bank1``      115.0 (115.0)    133.6 (66.4)          148.6 (81.4)         262.8       55.8
-``u_bank1`` to ``u_finish``     102.4 (127.6)    126.2 (73.8)          126.3 (103.7)        305.1       45.0
+``u_bank0`` to ``u_bank1``      110.3 (119.7)    130.7 (69.3)     151.5 (78.5)                        267.5       59.9
+``u_bank1`` to ``u_finish``     102.4 (127.6)    132.6 (67.4)     126.2 (103.8)                       298.9       46.9
 result of u_bank2
-``u_bank2`` to ``u_bank3``      114.9 (115.1)    133.4 (66.6)          148.6 (81.4)         263.1       53.1
-``u_bank3`` to ``u_finish``     107.2 (122.8)    135.0 (65.0)          128.1 (101.9)        289.7       49.1
+``u_bank2`` to ``u_bank3``      110.4 (119.6)    122.2 (77.8)     151.5 (78.5)                        275.9       49.6
+``u_bank3`` to ``u_finish``     108.5 (121.5)    128.4 (71.6)     135.6 (94.4)                        287.6       48.7
 result of u_bank1
-``u_bank1`` to ``u_finish``     139.4 (90.6)     43.1 (156.9)          125.3 (104.7)        352.2       33.7
+``u_bank1`` to ``u_finish``     139.5 (90.5)     49.8 (150.2)     124.5 (105.5)                       346.3       35.2
 result of u_bank3
-``u_bank3`` to ``u_finish``     113.4 (116.6)    118.6 (81.4)          100.8 (129.2)        327.2       32.8
+``u_bank3`` to ``u_finish``     110.9 (119.1)    138.6 (61.4)     90.2 (139.8)                        320.3       35.9
 result credits, north row
-``u_finish`` to ``u_bank1``     107.3 (122.7)    115.1 (84.9)          120.9 (109.1)        316.7       77.3
-``u_bank1`` to ``u_bank0``      148.1 (81.9)     64.2 (135.8)          125.9 (104.1)        321.8       80.0
+``u_finish`` to ``u_bank1``     103.2 (126.8)    115.2 (84.8)     121.4 (108.6)                       320.1       74.0
+``u_bank1`` to ``u_bank0``      148.1 (81.9)     58.4 (141.6)     125.9 (104.1)                       327.5       74.9
 result credits, south row
-``u_finish`` to ``u_bank3``     156.5 (73.5)     68.7 (131.3)          122.5 (107.5)        312.3       67.9
-``u_bank3`` to ``u_bank2``      148.0 (82.0)     64.7 (135.3)          125.9 (104.1)        321.4       83.1
+``u_finish`` to ``u_bank3``     152.6 (77.4)     68.3 (131.7)     122.2 (107.8)                       316.8       72.0
+``u_bank3`` to ``u_bank2``      148.0 (82.0)     65.8 (134.2)     125.9 (104.1)                       320.3       86.3
 fill
-north strip to ``u_bank0``      68.4 (161.6)     **363.0 (-163.0)**    137.0 (93.0)         91.6        70.6
-north strip to ``u_bank1``      77.2 (152.8)     **344.0 (-144.0)**    142.2 (87.8)         96.6        86.1
-``u_bank0`` to ``u_bank2``      105.1 (124.9)    116.6 (83.4)          191.8 (38.2)         246.6       57.0
-``u_bank1`` to ``u_bank3``      105.0 (125.0)    113.2 (86.8)          191.7 (38.3)         250.0       55.4
+north strip to ``u_bank0``      75.1             290.1            164.1 (65.9)     365.2 (64.8)       130.7       77.5
+north strip to ``u_bank1``      68.1             278.8            176.8 (53.2)     346.9 (83.1)       136.3       94.3
+``u_bank0`` to ``u_bank2``      106.5 (123.5)    124.0 (76.0)     190.4 (39.6)                        239.2       67.2
+``u_bank1`` to ``u_bank3``      105.0 (125.0)    114.7 (85.3)     191.7 (38.3)                        248.6       56.8
 line request, west column
-``u_bank2`` to ``u_bank0``      108.7 (121.3)    143.0 (57.0)          106.4 (123.6)        301.9       62.9
-``u_bank0`` to north strip      97.2 (132.8)     189.5 (10.5)          **267.4 (-37.4)**    105.8       40.6
+``u_bank2`` to ``u_bank0``      108.7 (121.3)    129.8 (70.2)     106.4 (123.6)                       315.1       56.4
+``u_bank0`` to north strip      97.7 (132.3)     156.4            154.2            310.5 (119.5)      251.8       41.9
 line request, east column
-``u_bank3`` to ``u_bank1``      108.8 (121.2)    141.3 (58.7)          106.3 (123.7)        303.5       67.1
-``u_bank1`` to north strip      120.3 (109.7)    187.3 (12.7)          **251.7 (-21.7)**    100.8       74.7
+``u_bank3`` to ``u_bank1``      108.7 (121.3)    137.0 (63.0)     106.4 (123.6)                       307.9       67.8
+``u_bank1`` to north strip      93.6 (136.4)     102.8            260.9            363.7 (66.3)       202.7       69.1
 request credits, west column
-north strip to ``u_bank0``      60.4 (169.6)     **235.3 (-35.3)**     142.4 (87.6)         221.8       105.8
-``u_bank0`` to ``u_bank2``      113.9 (116.1)    41.0 (159.0)          137.8 (92.2)         367.2       68.2
+north strip to ``u_bank0``      68.5             174.9            130.9 (99.1)     243.4 (186.6)      285.7       87.8
+``u_bank0`` to ``u_bank2``      114.0 (116.0)    48.9 (151.1)     137.8 (92.2)                        359.3       78.4
 request credits, east column
-north strip to ``u_bank1``      69.6 (160.4)     **243.9 (-43.9)**     132.2 (97.8)         214.2       149.4
-``u_bank1`` to ``u_bank3``      113.9 (116.1)    38.6 (161.4)          137.8 (92.2)         369.7       66.5
+north strip to ``u_bank1``      79.8             290.7            81.1 (148.9)     370.5 (59.5)       208.5       145.9
+``u_bank1`` to ``u_bank3``      113.9 (116.1)    40.0 (160.0)     137.8 (92.2)                        368.3       67.9
 slot release
-``u_finish`` to ``u_bank1``     133.3 (96.7)     127.7 (72.3)          105.8 (124.2)        293.2       92.8
-``u_bank1`` to ``u_bank0``      118.2 (111.8)    140.8 (59.2)          107.4 (122.6)        293.6       74.5
-``u_bank0`` to west strip       119.7 (110.3)    100.1 (99.9)          24.5 (205.5)         415.6       21.5
-==============================  ===============  ====================  ===================  ==========  ==========
+``u_finish`` to ``u_bank1``     130.2 (99.8)     126.7 (73.3)     105.9 (124.1)                       297.2       90.3
+``u_bank1`` to ``u_bank0``      117.5 (112.5)    135.8 (64.2)     107.7 (122.3)                       299.0       68.0
+``u_bank0`` to west strip       107.7 (122.3)    83.8             23.7             107.5 (322.5)      444.9       19.5
+==============================  ===============  ===============  ===============  =================  ==========  ==========
 
-* Every hop between two partitions is within all three budgets at both corners. At SS the least
-  margins are 73.5 ps on a driver side (result credits from ``u_finish`` to ``u_bank3``), 57.0 ps
-  on a channel (line request from ``u_bank2`` to ``u_bank0``) and 38.2 ps on a receiver side (fill
-  into the south banks).
-* Seven hops from the top's registers go over the channel budget at SS, by 35.3 to 163.0 ps. Their
-  registers sit in the strips away from the partition pins, and the buffered wires from register to
-  pin take up to 303 ps. Their flat paths still meet setup, with 87.2 ps at least.
-* Four hops into the top's registers go over the receiver budget at SS, by 21.7 to 37.4 ps. The
-  distributor's credit counters receive the hit credits of both rows, and the request FIFOs'
-  write logic receives the line requests of both columns.
-* At FF the channels of park lane B and of both fill hops from the north strip go over by 1.7 to
-  11.1 ps. Every other part is within its budget.
-* The skew within the channel is 21.8 to 60.1 ps at SS and 15.0 to 39.2 ps at FF.
-* Every hop meets hold at FF. The least slack is 21.5 ps, on the slot release from ``u_bank0`` to
-  the west strip.
-
-The check therefore fails on these layouts, on the fourteen parts over budget, which the pending
-list of the sign-off configuration names.
+* Every part is within its budget at both corners.
+* Between two partitions the least margins at SS are 77.4 ps on a driver side (result credits from
+  ``u_finish`` to ``u_bank3``), 48.7 ps on a channel (park lane A from ``u_bank0`` to ``u_bank1``)
+  and 38.3 ps on a receiver side (fill from ``u_bank1`` to ``u_bank3``).
+* The top's share keeps 59.5 ps at least on the hops that it launches (request credits into
+  ``u_bank1``) and 62.7 ps on those that it captures (hit credits from ``u_bank0``). The
+  partitions' sides of these hops keep 31.7 ps at least (the hit bus into ``u_bank0``).
+* The skew within the channel is 13.4 to 61.0 ps at SS and 9.2 to 44.3 ps at FF.

@@ -81,7 +81,7 @@ skew across the block are limited by the specification, section Clocking, to 650
 match the neighbouring units. The top's port registers sit in the west and north strips, and the
 result port registers at the east edge of the finish partition.
 
-The figures below are measured on the routed layouts of a4b6666: the insertion, skew and arrivals
+The figures below are measured on the routed layouts of 3fac466: the insertion, skew and arrivals
 by ``make checks`` (check-clock-tree, which times both levels flat with extracted parasitics), the
 reference by flat timing (check-flat-timing), which takes it as the top's own timing does.
 Arrivals are from the corner pin, at SS and at FF; a mid arrival is the mean of a register's early
@@ -90,11 +90,11 @@ and late arrival.
 =====================================================  ============  ============
 item                                                   SS, ps        FF, ps
 =====================================================  ============  ============
-insertion, corner pin to the latest register           577.9         399.5
-skew across both levels                                69.5          49.3
-arrival at the top's registers (mid)                   524.8-532.9   354.4-362.2
-arrival at the partitions' registers (mid)             499.1-541.3   336.2-374.0
-reference of the port budgets (mean at the top's       528.8         358.1
+insertion, corner pin to the latest register           581.0         403.3
+skew across both levels                                67.8          54.4
+arrival at the top's registers (mid)                   521.5-532.1   350.0-361.2
+arrival at the partitions' registers (mid)             492.0-544.5   335.4-377.7
+reference of the port budgets (mean at the top's       528.3         356.7
 registers)
 =====================================================  ============  ============
 
@@ -197,9 +197,6 @@ Known limits
 
 * The top's static drop in the sign-off command's run is over its 2.0% at the partitions' centre
   nodes (see Power); the design is not signed off while that row is open.
-* The finish partition's utilization is 65.1%, against 64% within a point.
-* Eleven parts of buses driven or received by the top's own registers go over the bus plan's
-  channel or receiver budgets at SS, and three channels at FF; every flat path meets timing. The
-  bus plan lists them.
+* The finish partition's utilization is 65.035%, against 64% within a point.
 * The sign-off command's DRC ran on a sample of each die's windows and does not judge the rules
   that stock blocks break too.
