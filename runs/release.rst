@@ -1,3 +1,66 @@
+Release 1.1
+===========
+
+Release 1.1 is commit 3fac466. ``make -j3 signoff THREADS=4`` ran on a clean checkout of it in a
+folder beside the project, so that the lock check compared the locked limits and testbench. It
+took 6,984 s and exited 2, on the one own check that fails.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS hau_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS hau_finish: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN hau_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+            fail drop/VDD: 3.8093 % (at most 2), 26.7 mV at u_bank2 (124.494, 79.497) [open: tool: ...]
+            fail drop/VSS: 3.8696 % (at most 2), 27.1 mV at u_bank2 (124.494, 79.113) [open: tool: ...]
+
+Figures of the whole runs: bank setup +1.96 ps, hold +0.67 ps, 89.2 mW, drop 0.79%; finish
+partition setup +12.7 ps, hold +2.9 ps, 132.6 mW, drop 0.51% VDD and 0.66% VSS; top setup +1.89 ps,
+hold +5.0 ps, 505.6 mW. The top's static drop rows were tried again and read as in release 1.0,
+since the grid and the command's model of a partition are unchanged.
+
+With the release bars, in their own output folders on the same checkout::
+
+    SIGNOFF PASS hau_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hau_finish: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top was not run with the release bars, which allow nothing open.
+
+Own checks
+----------
+
+``make checks`` in the same folder::
+
+    pass flat-timing      (setup +4.5 ps SS, hold +3.5 ps FF, both modes)
+    pass clock-tree       (insertion 581.0 ps SS, skew 67.8 ps SS and 54.4 ps FF)
+    FAIL cell-mix         (finish utilization 65.035%; hold cells 1.89%, 2.11%, 6.45%, 2.21% over the design)
+    pass four-state
+    pass scan-shift
+    pass latency
+    pass bus-budget       (no part over budget; the top's own hops on its 430 ps share)
+    pass ir-budget        (2.04% VDD, 1.94% VSS, at most 3%)
+
+The miss stands in ``signoff/pending`` and in ``runs/closure_1_1.rst``.
+
+The same layouts
+----------------
+
+Each level's final DEF from the release folder has the same bytes as the layouts that the main
+checkout built and judged with ``make checks`` (SHA-256 beginning 0e69c31d for the bank, unchanged
+since 85d348e, 4e64253b for the finish partition and 508f70b4 for the top). The four bank
+instances are placed as in release 1.0, from the one master.
+
+Earlier attempts at this release
+--------------------------------
+
+Three release runs before this one stopped early. That of d71168c failed the equivalence check of
+the finish partition, where the scan reorder had moved a cell that also drove logic, that of
+ae86d66 stopped at the finish partition's tree stage on a chain's polarity, and that of d88afb6 was
+stopped once the main checkout showed the top over its hold cell share with it. Each is recorded in
+``runs/closure_1_1.rst``.
+
 Release 1.0
 ===========
 

@@ -11,15 +11,15 @@ record per hit, out of order by tag. It is built in ASAP7 at 1.47 GHz (680 ps) a
 
 The specification is `doc/plan.rst` with `doc/interface.rst`; the review table is
 `doc/design_review.rst`, the bus plan `doc/bus_plan.rst` and the notes for chip integration
-`doc/integration.rst`. The closure of the first full pass is recorded in `runs/closure.rst`.
+`doc/integration.rst`. The closure of the first full pass is recorded in `runs/closure.rst`, that of release 1.1 in
+`runs/closure_1_1.rst`.
 
 ## Targets and results
 
-Release 1.0 is commit 9f26443. Its figures come from `make signoff` run on a clean checkout of
-that commit (`runs/release.rst`): every level rebuilt to GDS, the sign-off command's whole run of
-each level and the project's own checks (`make checks`). Its layouts are those of a4b6666, which
-the closure runs judged (`runs/closure.rst`); later commits change the sign-off recipe, documents
-and checks only.
+Release 1.1 is commit 3fac466. Its figures come from `make signoff` run on a clean checkout of
+that commit beside the project (`runs/release.rst`): every level rebuilt to GDS, the sign-off
+command's whole run of each level and the project's own checks (`make checks`). Later commits
+change documents only. Release 1.0 (9f26443) stays buildable from its commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -29,19 +29,20 @@ and checks only.
 | fill port to far segment SRAM write | at most 5 cycles | 3 | `make latency` |
 | bank result register to finish input | at most 4 cycles | 2 | `make latency` |
 | bus latencies of the bus plan | as planned | all 21 as planned | `make latency` |
-| outline, bank / finish / top | 32,000 / 28,900 / 189,100 um2 | 31,838 / 28,748 / 188,131 um2 | whole runs |
+| bus budgets (the top's share 430 ps on its own hops) | 230 / 200 / 230 ps | every part within, least margin 31.7 ps | `make checks` |
+| outline, bank / finish / top | 32,000 / 28,900 / 189,100 um2 | 31,838 / 28,748 / 188,138 um2 | whole runs |
 | setup / hold, bank | 0 / 0 | +1.96 / +0.67 ps | bank whole run |
-| setup / hold, finish | 0 / 0 | +13.3 / +0.12 ps | finish whole run |
-| setup / hold, top (partitions by their views) | 0 / 0 | +2.8 / +2.8 ps | top whole run |
-| flat timing, both levels, SS and FF, both modes | 0 / 0 | setup +3.9 ps SS, hold +1.9 ps FF | `make checks` |
-| clock insertion from the corner pin | at most 650 ps | 577.9 ps SS, 399.5 ps FF | `make checks` |
-| skew across both levels | at most 120 ps | 69.5 ps SS, 49.3 ps FF | `make checks` |
-| hold cells | under 7% of cell area | bank 1.89%, finish 2.24%, top 6.64%, whole design 2.25% | `make checks` |
-| SLVT share | at most 35% of cells | bank 17.6%, finish 13.9%, top 6.5% | `make checks` |
-| utilization after routing | bank 62%, finish 64% (within a point) | 61.8%, 65.1% | `make checks` |
-| static IR drop | 1.0% a partition, 2.0% the top | bank 0.79%, finish 0.68%, top 3.81% at the partitions' centre nodes (its own cells 1.25%) | whole runs |
-| drop from bump to cell (own check in place of the top's figure) | at most 3% | 2.03% VDD, 1.94% VSS | `make checks` |
-| power, workload | no limit | bank 89.2 mW, finish 132.6 mW, whole design 505.5 mW | whole runs |
+| setup / hold, finish | 0 / 0 | +12.7 / +2.9 ps | finish whole run |
+| setup / hold, top (partitions by their views) | 0 / 0 | +1.89 / +5.0 ps | top whole run |
+| flat timing, both levels, SS and FF, both modes | 0 / 0 | setup +4.5 ps SS, hold +3.5 ps FF | `make checks` |
+| clock insertion from the corner pin | at most 650 ps | 581.0 ps SS, 403.3 ps FF | `make checks` |
+| skew across both levels | at most 120 ps | 67.8 ps SS, 54.4 ps FF | `make checks` |
+| hold cells | under 7% of cell area | bank 1.89%, finish 2.11%, top 6.45%, whole design 2.21% | `make checks` |
+| SLVT share | at most 35% of cells | bank 17.6%, finish 14.2%, top 12.6% | `make checks` |
+| utilization after routing | bank 62%, finish 64% (within a point) | 61.8%, **65.035%** | `make checks` |
+| static IR drop | 1.0% a partition, 2.0% the top | bank 0.79%, finish 0.66%, top 3.81% VDD, 3.87% VSS at the partitions' centre nodes | whole runs |
+| drop from bump to cell (own check in place of the top's figure) | at most 3% | 2.04% VDD, 1.94% VSS | `make checks` |
+| power, workload | no limit | bank 89.2 mW, finish 132.6 mW, whole design 505.6 mW | whole runs |
 | mutants, all / control | 26 of 30 / 14 of 20 | bank 96.7% / 100%, finish 90% / 100%, top 100% / 85% | whole runs, `runs/mutants.rst` |
 | coverage, lines and branches | 90% | 100% at every level | whole runs |
 | scan chains | at most 2,000 flops each | bank 873, finish 1,594, top 846; shift passes | `make checks` |
@@ -49,13 +50,12 @@ and checks only.
 
 ## Status
 
-**Dinajpur-HAU 1.0 is not signed off.** `SIGNOFF PASS hau_bank` and `SIGNOFF PASS hau_finish`;
-`SIGNOFF OPEN hau_top`, where every check but the static drop passes and the drop rows stand open
-as a fault of the command's model (below), in the release run of 9f26443. With the release bars
-(`signoff run --release`) the bank and the finish partition pass; the top was not run with them,
-since they allow nothing open. The RTL is frozen at commit 58322e1; every RTL change
-from there needs a reason from a report, a review or a failing test in its commit message, and
-none has been made.
+**Dinajpur-HAU 1.1 is not signed off.** `SIGNOFF PASS hau_bank` and `SIGNOFF PASS hau_finish`;
+`SIGNOFF OPEN hau_top`, where every check but the static drop passes and the drop rows stand open as a fault of the command's model (below), in the release run of 3fac466. With the release bars (`signoff run
+--release`) the bank and the finish partition pass; the top was not run with them, since they allow
+nothing open. In `make checks` every own check passes but cell-mix, where the finish partition's
+utilization is 65.035% against 65.0% at the band's edge. The RTL is frozen at commit 58322e1 and
+has not changed since.
 
 Closed:
 
@@ -67,23 +67,25 @@ Closed:
 - Synthesis, scan, floorplan, power grid, placement, clock trees, routing, ECO, GDS and hand-off
   views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) at every level, with
   no router marker; equivalence of the routed netlists with the RTL.
-- `SIGNOFF PASS` at the bank and the finish partition, within the outline goals.
+- `SIGNOFF PASS` at the bank and the finish partition, within the outline goals, also with the
+  release bars.
 - Own checks: flat timing of both levels in both modes at SS and FF, insertion and skew, hold
   cells (every level and the whole design), SLVT share, four-state simulation, scan shift,
-  latencies, and the static drop from bump to cell.
+  latencies, bus budgets with the top's 430 ps share on its own hops, and the static drop from
+  bump to cell.
 
 Open (each stands in `signoff/pending` with its figure and cause):
 
-- Top static drop: 3.81% on VDD and 3.87% on VSS against 2.0%, at the partitions' centre nodes.
-  The sign-off command loads each partition as one sink per supply pin stripe at its centre
-  column, and most of the drop lies on the last microns of pin and on the M8 that carries the
-  lumped column (`runs/closure.rst`), so the rows start with `tool:`. The project's own check
-  stands in: from the bumps to the worst cell of any partition, at most 2.03% on VDD and 1.94% on
-  VSS, against 3%.
-- Finish partition utilization 65.1% after routing, against 64% within a point; four attempts at
-  the clock tree and the repairs are recorded.
-- Bus budgets: 14 parts of buses driven or received by the top's own registers are over the bus
-  plan's channel or receiver budgets (11 at SS, 3 at FF); every flat path meets timing.
+- Top static drop: 3.81% on VDD and 3.87% on VSS against 2.0%, at the partitions' centre nodes. The sign-off command
+  loads each partition as one sink per supply pin stripe at its centre column, and most of the
+  drop lies on the last microns of pin and on the M8 that carries the lumped column
+  (`runs/closure.rst`), so the rows start with `tool:`. The project's own check stands in: from
+  the bumps to the worst cell of any partition, 2.04% VDD, 1.94% VSS, against 3%.
+- Finish partition utilization 65.035% after routing, against 64% within a point, about 10 um2
+  over the edge. Eight attempts are recorded in `runs/closure_1_1.rst`; scan chains ordered by
+  clock leaf and one tie per register file were kept.
+- No CI trial was run on the commits of release 1.1; the release run's `make signoff` ran the
+  flow, the equivalence checks and every sign-off run.
 - The sign-off command's DRC ran on a sample of each die's windows (389 of 1,944 at the top) and
   does not judge the rules that stock blocks break too; its LVS traces metal and vias to the
   cells' pins, since the kit has no LVS deck, and extracts no device. The rest was not checked.
@@ -95,8 +97,8 @@ every level, coverage included, then the model and unit checks, the latency benc
 full size: every level through detailed routing, GDS and its views, with `signoff run --early` at
 every level, the floorplan and scan check (and its planted-fault test), the sign-off command's
 macro, grid, routing, parasitics and slack checks on each routed level, where any miss that
-`signoff/pending` does not list fails, and equivalence of the routed netlists with the RTL. CI took
-1,544 s on the commits of stop 7 (2c684b6). `make checks` runs the project's own checks; `make signoff`
+`signoff/pending` does not list fails, and equivalence of the routed netlists with the RTL. The last
+CI run on record, of 5346236, took 1,510 s. `make checks` runs the project's own checks; `make signoff`
 rebuilds every level to GDS and runs the sign-off command in full, then the own checks.
 
 The project needs the installed `signoff` command (the project's sign-off), the team's synthesis,
