@@ -37,4 +37,7 @@ hau_top, whole run      236257f sign-off     +5.3      0         +3.9      0    
 hau_bank, whole run     a4b6666 sign-off     +2.0      0         +0.7      0        0       9,808 um2    ``closure.rst``
 hau_finish, whole run   a4b6666 sign-off     +13.3     0         +0.1      0        0       16,097 um2   ``closure.rst``
 hau_top, whole run      a4b6666 sign-off     +2.8      0         +2.8      0        0       3,347 um2    ``closure.rst``
+hau_bank, release 1.1   3fac466 sign-off     +2.0      0         +0.7      0        0       9,808 um2    ``release.rst``
+hau_finish, release 1.1 3fac466 sign-off     +12.7     0         +2.9      0        0       16,068 um2   ``closure_1_1.rst``
+hau_top, release 1.1    3fac466 sign-off     +1.9      0         +5.0      0        0       3,337 um2    ``closure_1_1.rst``
 ======================= ======= ============ ========= ========= ========= ======== ======= ============ ============================
