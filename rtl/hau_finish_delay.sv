@@ -10,7 +10,11 @@ module hau_finish_delay #(
   output logic [WIDTH-1:0] out            // the same field in stage TO
 );
 
-  logic [WIDTH-1:0] value [FROM:TO];
+  // STORED POLARITY
+  // Each register holds the complement of the one before it. The kit's flip-flop has only an
+  // inverted output, so a chain that alternates needs no inverter between its registers and at
+  // most one at its end. Register k of the chain (stage FROM + k) holds ~in for odd k.
+  logic [WIDTH-1:0] value [FROM:TO];      // value[stage] is the field, or its complement
 
   assign value[FROM] = in;
 
@@ -18,12 +22,12 @@ module hau_finish_delay #(
     logic [WIDTH-1:0] value_q;
 
     always_ff @(posedge stage_clk[stage]) begin
-      value_q <= value[stage-1];
+      value_q <= ~value[stage-1];
     end
 
     assign value[stage] = value_q;
   end
 
-  assign out = value[TO];
+  assign out = (TO - FROM) % 2 ? ~value[TO] : value[TO];
 
 endmodule
