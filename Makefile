@@ -35,7 +35,7 @@ cts_script_hau_bank := flow/partition_cts.tcl
 cts_script_hau_finish := flow/partition_cts.tcl
 cts_script_hau_top := flow/hau_top/cts.tcl
 # files that a stage's script sources, beside the level's own
-cts_sources := flow/scan_reorder.tcl
+cts_sources := flow/scan_reorder.tcl flow/clone_gates.tcl
 eco_sources := flow/tie_merge.tcl
 abstract_views = $(B)/$(1)/abstract/$(1).lef $(foreach c,SS TT FF,$(B)/$(1)/abstract/$(1)_$(c).lib)
 
@@ -212,6 +212,14 @@ equivalence-$(1): $(B)/$(1)/$(EQUIV_STAGE).odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_level,$(level))))
 equivalence: $(addprefix equivalence-,$(LEVELS))
+
+# The finish partition's placed netlist against the release built from the frozen RTL, read from
+# the placed database as it stands (no rebuild); the fault run cuts a register and must fail.
+.PHONY: equivalence-frozen equivalence-frozen-fault
+equivalence-frozen:
+	@$(call run_equivalence_frozen,hau_finish,equivalence,)
+equivalence-frozen-fault:
+	@$(call run_equivalence_frozen,hau_finish,fault,fault)
 
 # SIZING
 # Bank cells at each LERP_LANES setting; the parameter is overridden in synthesis only.

@@ -24,6 +24,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+if {[info exists clone_gate_sinks]} {
+  source flow/clone_gates.tcl
+}
+
 # CLOCK TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 

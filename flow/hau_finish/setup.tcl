@@ -31,6 +31,7 @@ set place_density 0.70
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 40
+set clone_gate_sinks 48
 # Neighbours in a scan chain on one leaf of the tree need no hold cells between them.
 set scan_order_by_leaf 1
 
