@@ -191,6 +191,63 @@ foreach inst [$block getInsts] {
   }
 }
 puts "partition pin drivers resized for hold: [llength $resized_drivers] $resized_drivers"
+# SCAN ENABLE TREE
+# scan_en is held by case analysis in both modes, yet the placer's repairs buffer its loads on
+# each pass with cells sized for timing (515 buffers and inverters, 134 um2 in the finish
+# partition of 3fac466). A level that sets rebuild_scan_enable has the tree behind the port
+# buffer taken down here and built once more for the slew and capacitance limits alone. This is
+# done on the routed database, so that the placement, the clock tree and the hold repair stay as
+# they were. A load behind an odd number of inverters would need the complement, so it stops
+# the run.
+if {[info exists rebuild_scan_enable] && $rebuild_scan_enable} {
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set following 1
+  while {$following} {
+    set following 0
+    foreach iterm [$scan_enable getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(input|port_buffer)\d} [[$iterm getInst] getName]]} {
+        set scan_enable [[[$iterm getInst] findITerm Y] getNet]
+        set following 1
+        break
+      }
+    }
+  }
+  set tree_cells {}
+  set tree_loads {}
+  set tree_nets [list [list $scan_enable 0]]
+  for {set i 0} {$i < [llength $tree_nets]} {incr i} {
+    lassign [lindex $tree_nets $i] net inverted
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(rebuffer|split|wire|load_slew)\d} [$inst getName]] || ![regexp {^(BUF|INV|CKINV)} $master]} {
+        if {$inverted} {
+          error "scan enable tree: [$inst getName] takes the complement of scan_en"
+        }
+        lappend tree_loads $iterm
+        continue
+      }
+      lappend tree_cells $inst
+      lappend tree_nets [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]]
+    }
+  }
+  foreach iterm $tree_loads {
+    if {[$iterm getNet] ne $scan_enable} {
+      $iterm disconnect
+      $iterm connect $scan_enable
+    }
+  }
+  foreach inst $tree_cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach entry [lrange $tree_nets 1 end] {
+    odb::dbNet_destroy [lindex $entry 0]
+  }
+  puts "scan enable tree: [llength $tree_cells] buffers and inverters taken down, [llength $tree_loads] loads"
+  estimate_parasitics -placement
+  repair_design
+}
 if {[info exists merge_macro_ties] && $merge_macro_ties} {
   source flow/tie_merge.tcl
 }
