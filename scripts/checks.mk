@@ -375,6 +375,41 @@ check-bus-budget-fault: $(CHECK_VIEWS)
 	  echo "check-bus-budget-fault: failed without the channel finding, see $(CHECKS)/fault/bus/SS.log"; false; \
 	fi
 
+# FLOW BUDGETS
+# The top's flow budgets against their derivation from the bus budget check's SS report. In make
+# checks, check-bus-budget writes that report first, and this check only reads it.
+CHECK_CHECKS += flow-budget
+.PHONY: check-flow-budget check-flow-budget-fault
+FLOW_BUDGET_SETUP := flow/hau_top/setup.tcl
+flow_budget = python3 scripts/flow_budget.py --report $(CHECKS)/bus/SS.txt --setup $(1)
+
+check-flow-budget:
+	@mkdir -p $(CHECKS)
+	@$(call flow_budget,$(FLOW_BUDGET_SETUP)) > $(CHECKS)/flow_budget.txt; status=$$?; cat $(CHECKS)/flow_budget.txt; exit $$status
+
+# A copy of the settings raises the hit bus into u_bank0 by 20 ps. That group must fail on its
+# figure, and every other verdict must read as with the unchanged settings.
+CHECK_FLOW_BUDGET_FAULT := $(CHECKS)/fault/flow_budget
+check-flow-budget-fault:
+	@rm -rf $(CHECK_FLOW_BUDGET_FAULT); mkdir -p $(CHECK_FLOW_BUDGET_FAULT)
+	@awk '$$1 == "{u_bank0/hit_w_in[*]}" && NF == 2 { $$2 += 20; $$0 = "  " $$0 } { print }' \
+	  $(FLOW_BUDGET_SETUP) > $(CHECK_FLOW_BUDGET_FAULT)/setup.tcl
+	@[ $$(diff $(FLOW_BUDGET_SETUP) $(CHECK_FLOW_BUDGET_FAULT)/setup.tcl | grep -c '^>') -eq 1 ] || { echo "check-flow-budget-fault: nothing planted"; false; }
+	@fault=$(CHECK_FLOW_BUDGET_FAULT); \
+	figure=$$(awk '$$1 == "{u_bank0/hit_w_in[*]}" { print $$2 }' $$fault/setup.tcl); \
+	$(call flow_budget,$(FLOW_BUDGET_SETUP)) > $$fault/baseline.txt; \
+	if $(call flow_budget,$$fault/setup.tcl) > $$fault/fault.txt; then \
+	  echo "check-flow-budget-fault: the raised figure passed"; false; \
+	else \
+	  for run in baseline fault; do grep -E '^(pass|FAIL)' $$fault/$$run.txt > $$fault/$$run.verdicts; done; \
+	  changed=$$(diff $$fault/baseline.verdicts $$fault/fault.verdicts | grep '^>'); \
+	  if [ $$(echo "$$changed" | grep -c .) -eq 1 ] && echo "$$changed" | grep -qF "> FAIL flow budget u_bank0/hit_w_in[*]: $$figure ps "; then \
+	    echo "check-flow-budget-fault: caught, $${changed#> }"; \
+	  else \
+	    echo "check-flow-budget-fault: failed without the raised figure's finding, see $$fault/fault.txt"; false; \
+	  fi; \
+	fi
+
 # STATIC DROP ACROSS LEVELS
 # The top's sign-off run loads each partition as one sink at the centre of its pins, so the drop
 # from the bumps to a partition's cells is taken in two parts: the worst at the top's own cells

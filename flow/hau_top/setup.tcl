@@ -40,24 +40,25 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_stem_ports {fill_valid intake0_valid intake1_valid req_ready}
 
 # FLOW BUDGETS
-# The top's own hops get the top's share of the bus plan's budget, 430 ps (apply_flow_budgets). A
-# hop into a bank meets it where the whole path keeps 230 ps less the bank's receiver side, and a
-# hop out of a bank where it keeps 230 ps less the bank's driver side: each group's path is timed
-# against the period less that slack and 10 ps more, 440 ps plus the side's least time in the bus
-# budget check on the layouts of a4b6666 (the bank's layout since 85d348e).
+# The top's own hops get the top's share of the bus plan's budget, 430 ps (apply_flow_budgets).
+# Each group's paths are timed against 440 ps plus the partition's side of its hop's worst path
+# in the bus budget check at SS, rounded down to whole ps. A hop into a bank takes its own
+# receiver side, and a hop out of a bank the least driver side of the banks that drive the top
+# through the same port. The figures are derived from that check's report on the layouts of
+# 3fac466, and make check-flow-budget fails once one is more than 10 ps off its derivation.
 set flow_budgets {
-  {u_bank0/hit_w_in[*]} 636
-  {u_bank2/hit_w_in[*]} 586
+  {u_bank0/hit_w_in[*]} 638
+  {u_bank2/hit_w_in[*]} 585
   {u_bank0/park_w_in[*]} 620
-  {u_bank2/park_w_in[*]} 559
-  {u_bank0/fill_n_in[*]} 577
-  {u_bank1/fill_n_in[*]} 582
-  {u_bank0/reqcr_n_in[*]} 582
-  {u_bank1/reqcr_n_in[*]} 572
-  {u_bank0/req_n_own_out[*] u_bank0/req_n_fwd_out[*]} 537
-  {u_bank1/req_n_own_out[*] u_bank1/req_n_fwd_out[*]} 537
-  {u_bank0/hitcr_w_out[*]} 577
-  {u_bank2/hitcr_w_out[*]} 577
+  {u_bank2/park_w_in[*]} 587
+  {u_bank0/fill_n_in[*]} 604
+  {u_bank1/fill_n_in[*]} 616
+  {u_bank0/reqcr_n_in[*]} 570
+  {u_bank1/reqcr_n_in[*]} 521
+  {u_bank0/req_n_own_out[*] u_bank0/req_n_fwd_out[*]} 533
+  {u_bank1/req_n_own_out[*] u_bank1/req_n_fwd_out[*]} 533
+  {u_bank0/hitcr_w_out[*]} 574
+  {u_bank2/hitcr_w_out[*]} 574
 }
 
 # ROUTING
