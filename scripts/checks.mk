@@ -306,6 +306,18 @@ module-area:
 	  if [ -s $(CHECKS)/module_area.txt ]; then cat $(CHECKS)/module_area.txt; else rm -f $(CHECKS)/module_area.txt; fi; \
 	  exit $$status
 
+# REPAIR BUFFERS
+# The finish partition's layout repair buffers by the repair and the stage that made them and by
+# the nets they drive. A report, not one of the checks; it fails on a stage it can't read or a
+# cell it can't class.
+.PHONY: repair-buffers
+repair-buffers:
+	@mkdir -p $(CHECKS)
+	@$(call check_env,hau_finish) CHECK_REPORT=$(CHECKS)/repair_buffers.txt \
+	  $(call run_check_script,scripts/repair_buffers.tcl,$(CHECKS)/repair_buffers.log); status=$$?; \
+	  if [ -s $(CHECKS)/repair_buffers.txt ]; then cat $(CHECKS)/repair_buffers.txt; else grep FAIL $(CHECKS)/repair_buffers.log; fi; \
+	  exit $$status
+
 # ALL CHECKS
 # Every check runs even after one fails; the summary lists each one's verdict.
 checks:
