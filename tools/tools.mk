@@ -70,6 +70,70 @@ cd $$work; status=0; $(EQUIV_TOOL) --config job.yaml > run.txt 2>&1 || status=$$
 if [ $$status -ne 0 ]; then echo "eqcheck $(1): exit $$status, not proved"; exit 1; fi; echo "eqcheck $(1): equivalent"
 endef
 
+# EQUIVALENCE WITH THE FROZEN RTL (eqcheck)
+# A level's placed netlist against the routed netlist of the release built from the frozen RTL,
+# registers paired one to one, a register allowed to hold its partner's complement (the finish
+# partition's carried registers alternate their polarity since the freeze). The release's own
+# proof and EQUIV_STAGE=place close the chain from the frozen RTL to the current one. The routed
+# netlist of the current layout can't stand in for the placed one: a paired job refuses its cloned
+# clock gates. The placed database is read as it stands and never rebuilt. The release is built
+# with its own Makefile in a worktree, unless FROZEN_LEVEL names a finished level folder of it.
+# That make is called by name, with none of this call's flags and variables: through $(MAKE) a
+# dry run here would have built the release.
+FROZEN_COMMIT ?= 3fac466
+FROZEN_LEVEL ?=
+
+# $(call run_equivalence_frozen,LEVEL,WORK,FAULT): in $(B)/frozen/WORK. With FAULT set, the first
+# port buffer of a copy of the candidate becomes an inverter, and only exit 1 passes. A register's
+# data input tied low instead ended undecided (exit 2): with either polarity allowed, the pairing
+# of all registers gave way.
+define run_equivalence_frozen
+set -e; test -s $(B)/$(1)/place.odb || { echo "$@: no $(B)/$(1)/place.odb (make place-$(1))"; exit 1; }; \
+mkdir -p $(B)/frozen; frozen=$$(readlink -f $(B)/frozen); golden=$(FROZEN_LEVEL); \
+if [ -z "$$golden" ]; then \
+  commit=$$(git rev-parse -q --verify '$(FROZEN_COMMIT)^{commit}') \
+    || { echo "$@: this clone has no commit $(FROZEN_COMMIT); fetch it or set FROZEN_COMMIT"; exit 1; }; \
+  if [ ! -d $$frozen/source ]; then git worktree prune; git worktree add -q --detach $$frozen/source $$commit; fi; \
+  [ "$$(git -C $$frozen/source rev-parse HEAD)" = "$$commit" ] \
+    || { echo "$@: $$frozen/source is not at $(FROZEN_COMMIT); remove it to rebuild"; exit 1; }; \
+  MAKEFLAGS= make --no-print-directory -C $$frozen/source B=$$frozen/build THREADS=$(THREADS) $$frozen/build/$(1)/final.odb; \
+  golden=$$frozen/build/$(1); \
+fi; \
+test -s $$golden/final.odb || { echo "$@: no final.odb in $$golden"; exit 1; }; \
+work=$$frozen/$(2); rm -rf $$work; mkdir -p $$work/in; \
+FLOW_BUILD=$$golden FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_PARTITIONS= EQUIV_STAGE=final EQUIV_NETLIST=$$work/in/golden.v \
+  $(call run_layout,flow/equivalence_netlist.tcl,$$work/golden.log); \
+FLOW_BUILD=$(B)/$(1) FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_PARTITIONS= EQUIV_STAGE=place EQUIV_NETLIST=$$work/in/candidate.v \
+  $(call run_layout,flow/equivalence_netlist.tcl,$$work/candidate.log); \
+test -s $$work/in/golden.v && test -s $$work/in/candidate.v; \
+if [ -n "$(3)" ]; then \
+  mv $$work/in/candidate.v $$work/candidate_intact.v; \
+  awk '!done && /^ BUFx2_ASAP7_75t_[A-Z]+ output/ { sub(/^ BUFx2/, " INVx2"); hit = 1 } \
+    hit && !done && /\.Y\(/ { port = $$0; sub(/.*\.Y\(/, "", port); sub(/\).*/, "", port); print port > "/dev/stderr"; done = 1 } \
+    { print }' $$work/candidate_intact.v > $$work/in/candidate.v 2> $$work/fault.txt; \
+  [ -s $$work/fault.txt ] || { echo "$@: no port buffer to invert in the candidate"; exit 1; }; \
+  echo "$@: port $$(cat $$work/fault.txt) inverted in the candidate"; \
+fi; \
+printf '%s\n' \
+  "input_paths: ['in/golden.v', 'in/candidate.v']" "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
+  "liberty_files: [$$(echo $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]" \
+  "registers: paired" "polarity: either" "controls: plain" "clock: ['clk']" "constants: {scan_en: 0}" \
+  "budget_wall_s: $(EQUIV_WALL)" "threads: $(THREADS)" "report_json: report.json" "log_file: eqcheck.log" > $$work/job.yaml; \
+cd $$work; status=0; $(EQUIV_TOOL) --config job.yaml > run.txt 2>&1 || status=$$?; \
+verdict=$$(sed -n 's/.*\[eqcheck\] \(Verdict: .*\)/\1/p' run.txt | tail -1); \
+echo "$${verdict:-$@: no verdict line in $$work/run.txt}"; \
+$(PYTHON_EXE) -c 'import json; r = json.load(open("report.json")); g = r.get("registers", {}); \
+  print("verdict", r.get("verdict"), "| registers paired", g.get("paired", "(none given)"), \
+    "| through an inversion", g.get("turned_count", "(none given)"))' > summary.txt 2>&1 || echo "report.json unreadable" > summary.txt; \
+cat summary.txt; \
+if [ -n "$(3)" ]; then \
+  if [ $$status -eq 1 ] && grep -q '^verdict NOT' summary.txt; then echo "$@: the inverted port was caught (exit 1)"; \
+  else echo "$@: exit $$status, the fault was not caught"; exit 1; fi; \
+elif [ $$status -eq 0 ] && [ -n "$$verdict" ] && grep -q '^verdict EQUIVALENT ' summary.txt; then \
+  echo "$@: $(1) placed equal to $$golden/final.odb"; \
+else echo "$@: exit $$status, not proved"; exit 1; fi
+endef
+
 # SIMULATION
 # Testbench, latency bench and unit checks are compiled by the simulator's Verilator-compatible
 # front end, with Verilator's options.
