@@ -213,10 +213,10 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_level,$(level))))
 equivalence: $(addprefix equivalence-,$(LEVELS))
 
-# The finish partition's placed netlist against the release built from the frozen RTL, read from
-# the placed database as it stands (no rebuild); the fault run cuts a register and must fail.
+# The finish partition's placed netlist against the release built from the frozen RTL, after the
+# level's own proof; the fault run inverts an output port and must fail.
 .PHONY: equivalence-frozen equivalence-frozen-fault
-equivalence-frozen:
+equivalence-frozen: equivalence-hau_finish
 	@$(call run_equivalence_frozen,hau_finish,equivalence,)
 equivalence-frozen-fault:
 	@$(call run_equivalence_frozen,hau_finish,fault,fault)
@@ -301,7 +301,7 @@ signoff-partitions: $(addprefix signoff-,$(PARTITIONS))
 	    test -s $(B)/signoff/$$partition/$$file || { echo "signoff: no $$file in the run of $$partition"; exit 1; }; \
 	  done; \
 	done
-signoff: model-checks check-floorplan equivalence
+signoff: model-checks check-floorplan equivalence equivalence-frozen
 	$(MAKE) -j2 signoff-hau_top
 	$(MAKE) checks
 

@@ -5,7 +5,8 @@
 # repair padded almost every bit of the carried fields. Each large gate is split here into
 # copies of the same cell, one for every group of at most clone_gate_sinks nearby registers, so
 # that the tree builder treats the copies as sinks and the copies for the same bits of two
-# neighbouring stages share the tree down to one leaf.
+# neighbouring stages share the tree down to one leaf. Only the gates that clone_gate_names
+# matches are split.
 
 proc split_sinks {sinks groups} {
   if {$groups <= 1} {
@@ -35,8 +36,12 @@ proc place_at_centre {inst group} {
 set block [ord::get_db_block]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach pattern $clone_gate_names {
+    if {[string match $pattern [$inst getName]]} {
+      lappend gates $inst
+      break
+    }
   }
 }
 

@@ -33,6 +33,19 @@ proc move_port_minimums {share} {
 }
 move_port_minimums 1
 
+# PORT SETUP FOR THE LEVEL ABOVE
+# A level that sets port_setup_delays, pairs of an input port pattern and a time, has those
+# ports timed here against that larger maximum delay as well, so that the repair shortens their
+# paths for the level above. The top built on 67c96c7 met the finish partition's res_ready pin
+# with a window of 5 ps between its setup at SS and its hold at FF, and missed setup by 15.9 ps
+# once its hold repair put a buffer there.
+if {[info exists port_setup_delays]} {
+  set outside [at_mean_arrival clk]
+  foreach {pattern time} $port_setup_delays {
+    set_input_delay {*}$outside -max $time [get_ports $pattern]
+  }
+}
+
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route.spef
@@ -72,6 +85,24 @@ foreach bterm [$block getBTerms] {
 puts "port buffers restored: [llength $port_buffers]"
 if {[llength $port_buffers]} {
   set_dont_touch $port_buffers
+}
+# ENABLES OF SPLIT CLOCK GATES
+# The enable of a clock gate split into copies (flow/clone_gates.tcl) reaches every copy, and
+# held against the repairs it broke the slew limit at the FIFO gates' copies (36 pins at SS, up
+# to 396 ps, on the finish partition built on 67c96c7). Such nets are released for the repair
+# below, which buffers them.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm ENA] getNet]
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      incr gates
+    }
+  }
+  if {$gates > 1} {
+    $net setDoNotTouch 0
+  }
 }
 repair_design
 # Setup is repaired with 3 ps more in hand than in the earlier stages, and the hold repair keeps
@@ -139,6 +170,37 @@ foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$hold_marg
 }
 set_dont_use $hold_cells
 puts "hold left by the repair, padded: [llength $padded] $padded"
+
+# HOLD CELLS ON SHORT PATHS
+# Hold repair pads an end at its D pin, where the setup path passes too, and the extracted layout
+# reads setup a few ps worse than this session: the top built on 81b9b9b ended 1.5 ps short at
+# u_intake.occupancy[1], through hold14443 (a BUFx2 in LVT, 23 ps at SS). A level that sets
+# fast_hold_slack has each hold cell on the setup path of an end with less setup slack than that
+# swapped for the same cell in SLVT, where the end keeps its hold margin.
+if {[info exists fast_hold_slack]} {
+  set swapped {}
+  unset_dont_use $hold_cells
+  foreach path_end [find_timing_paths -path_delay max -slack_max $fast_hold_slack \
+      -group_path_count 500 -endpoint_path_count 1] {
+    set end [get_property $path_end endpoint]
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      if {![string match hold* [get_full_name $cell]]} continue
+      set master [get_property $cell ref_name]
+      if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} fast]} continue
+      replace_cell $cell $fast
+      if {[get_property $end slack_min] < $hold_margin} {
+        replace_cell $cell $master
+        continue
+      }
+      lappend swapped "[get_full_name $cell] $fast"
+    }
+  }
+  set_dont_use $hold_cells
+  puts "hold cells in SLVT on short paths: [llength $swapped] $swapped"
+}
 
 # The ports' own minimum delays again, so that the pins below are judged as the sign-off command
 # and flat timing judge them.

@@ -32,6 +32,9 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BU
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 40
 set clone_gate_sinks 48
+# The result port's registers keep one gate each: split, they were clocked 20 ps earlier, and the
+# top built on e792bd4 missed setup by 5.5 ps from res_ready into the partition.
+set clone_gate_names {u_pipe.stage_gate* bank_fifo*}
 # Neighbours in a scan chain on one leaf of the tree need no hold cells between them.
 set scan_order_by_leaf 1
 
@@ -42,7 +45,12 @@ set setup_margin 0
 set hold_margin 5
 # The finish partition's whole run of 31ee5da read hold at SS 3.3 ps under zero on an input port
 # path (bres3_in[232]) that this flow timed at +5.1 ps, against another reference pin.
-set port_hold_extra {* 4}
+# res_ready reaches the top's pin with little room between setup and hold (PORT SETUP FOR THE
+# LEVEL ABOVE in the ECO stage): its own paths keep 20 ps of hold over the margin here, so that
+# the top needs no delay cell before the pin, and their setup is repaired against 460 ps in place
+# of 410.
+set port_hold_extra {* 4 res_ready 20}
+set port_setup_delays {res_ready 460}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING
