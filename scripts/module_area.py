@@ -18,8 +18,9 @@ DEEPER = {"hau_finish": ("u_pipe",)}
 # category comes from its name prefix, else from its master. The first match wins.
 LAYOUT_PREFIXES = [
     ("clock tree", r"clkbuf|clock_|.*clk_buffer$"),
+    ("clock gate copies", r".*_clone\d+$"),
     ("hold cells", r"hold"),
-    ("repair buffers", r"rebuffer|load_slew|split|input|output|port_buffer|wire|max_length"),
+    ("repair buffers", r"rebuffer|load_slew|split|input|output|port_buffer|wire|max_length|max_cap"),
     ("remapped logic", r"remap"),
 ]
 LAYOUT_MASTERS = [
