@@ -50,6 +50,10 @@ run_check = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) -log $(2) $(1) > /
 # The netlist written after placement is compared with a reference of the RTL. Scan is held off
 # and the scan outputs are left out of both. eqcheck refuses links and inputs in its own folder,
 # so it runs in the real build folder with its inputs one folder below.
+# A routed netlist with copies of clock gates (flow/clone_gates.tcl) is not compared with the RTL
+# directly: the registers behind the copies found no partner there (exit 2 on the finish
+# partition of 0cdbc9c). The placed netlist, before the copies, is compared with the RTL, and the
+# routed netlist with the placed one, register by register, the copies taken to power up alike.
 EQUIV_WALL := 3600
 define run_equivalence
 set -e; work=$$(readlink -f $(2))/equivalence; rm -rf $$work; mkdir -p $$work/in; \
@@ -58,16 +62,36 @@ $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO
   -o $$work/in/reference.v --findings $$work/in/findings.txt $(RTL_FILES) > $$work/ref.log 2>&1; \
 FLOW_BUILD=$(2) FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_PARTITIONS="$(5)" EQUIV_NETLIST=$$work/in/netlist.v \
   $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) -log $$work/netlist.log flow/equivalence_netlist.tcl > /dev/null; \
+libraries="[$$(echo $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"; \
+copies=0; \
+if grep -q '_clone[0-9]' $$work/in/netlist.v; then \
+  copies=1; mv $$work/in/netlist.v $$work/in/routed.v; \
+  EQUIV_STAGE=place FLOW_BUILD=$(2) FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_PARTITIONS="$(5)" \
+    EQUIV_NETLIST=$$work/in/netlist.v $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) \
+    -log $$work/placed_netlist.log flow/equivalence_netlist.tcl > /dev/null; \
+  printf '%s\n' \
+    "input_paths: ['in/netlist.v', 'in/routed.v']" \
+    "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" "liberty_files: $$libraries" \
+    "registers: paired" "controls: plain" "cloned_gates: allow" "clock: ['clk']" \
+    "constants: {scan_en: 0}" "budget_wall_s: $(EQUIV_WALL)" "threads: $(THREADS)" \
+    "report_json: copies.json" "log_file: copies.log" > $$work/copies.yaml; \
+fi; \
 cp -r $(2)/synth/stages $$work/in/stages; \
 printf '%s\n' \
   "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/netlist.v', 'in/reference.v.boxes']" \
-  "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
-  "liberty_files: [$$(echo $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]" \
+  "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" "liberty_files: $$libraries" \
   "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk']" \
   "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: $(EQUIV_WALL)" "threads: $(THREADS)" \
   "report_json: report.json" "log_file: eqcheck.log" > $$work/job.yaml; \
 cd $$work; status=0; $(EQUIV_TOOL) --config job.yaml > run.txt 2>&1 || status=$$?; tail -3 run.txt; \
-if [ $$status -ne 0 ]; then echo "eqcheck $(1): exit $$status, not proved"; exit 1; fi; echo "eqcheck $(1): equivalent"
+if [ $$status -ne 0 ]; then echo "eqcheck $(1): exit $$status, not proved"; exit 1; fi; \
+if [ $$copies -eq 1 ]; then \
+  $(EQUIV_TOOL) --config copies.yaml > copies.txt 2>&1 || status=$$?; tail -2 copies.txt; \
+  if [ $$status -ne 0 ]; then echo "eqcheck $(1): routed against placed netlist, exit $$status, not proved"; exit 1; fi; \
+  echo "eqcheck $(1): equivalent, the RTL to the placed netlist and that to the routed netlist"; \
+else \
+  echo "eqcheck $(1): equivalent"; \
+fi
 endef
 
 # EQUIVALENCE WITH THE FROZEN RTL (eqcheck)
