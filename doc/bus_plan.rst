@@ -171,11 +171,14 @@ meet setup with the partition's side well under 230 ps while its own share ran o
 layout therefore times the paths through each group of these partition pins against the period
 less the slack that the partition's side leaves, and 10 ps more (``flow_budgets`` in the top's
 settings). A hop into a bank meets 430 ps where its whole path keeps 230 ps less the bank's
-receiver side, so its group is timed against 440 ps plus the least receiver time of the group. A
-hop out of a bank is timed against 440 ps plus the least driver time. The times come from the
-bus budget check on the layouts of a4b6666, since the bank's layout has not changed since 85d348e:
-559 ps for park lane B into ``u_bank2`` (receiver 119.4 ps) up to 636 ps for the hit bus into
-``u_bank0``, and 537 ps for the line requests out of both north banks (driver 97.2 ps). The
+receiver side, so its group is timed against 440 ps plus the receiver side of the hop's worst
+path. A hop out of a bank is timed against 440 ps plus the least driver side of the banks that
+drive the top through that port. The times come from the bus budget check's SS report: 521 ps
+for the request credits into ``u_bank1`` up to 620 ps for park lane A into ``u_bank0``, and
+537 ps for the line requests out of both north banks (driver 97.6 ps). ``make check-flow-budget``
+compares them with the report of the layouts at hand. Where a group's time does not bind, the
+worst path of its hop moves to another bit at each build of the top, so the derivation does not
+settle, and the check stands open. The
 committed constraints do not carry these times, so the views and the sign-off runs time the ports
 against the plain budgets.
 

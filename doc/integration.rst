@@ -81,7 +81,7 @@ skew across the block are limited by the specification, section Clocking, to 650
 match the neighbouring units. The top's port registers sit in the west and north strips, and the
 result port registers at the east edge of the finish partition.
 
-The figures below are measured on the routed layouts of 3fac466: the insertion, skew and arrivals
+The figures below are measured on the routed layouts of 77880fa: the insertion, skew and arrivals
 by ``make checks`` (check-clock-tree, which times both levels flat with extracted parasitics), the
 reference by flat timing (check-flat-timing), which takes it as the top's own timing does.
 Arrivals are from the corner pin, at SS and at FF; a mid arrival is the mean of a register's early
@@ -90,11 +90,11 @@ and late arrival.
 =====================================================  ============  ============
 item                                                   SS, ps        FF, ps
 =====================================================  ============  ============
-insertion, corner pin to the latest register           581.0         403.3
-skew across both levels                                67.8          54.4
-arrival at the top's registers (mid)                   521.5-532.1   350.0-361.2
-arrival at the partitions' registers (mid)             492.0-544.5   335.4-377.7
-reference of the port budgets (mean at the top's       528.3         356.7
+insertion, corner pin to the latest register           567.6         390.3
+skew across both levels                                79.9          50.7
+arrival at the top's registers (mid)                   520.4-530.6   347.6-358.1
+arrival at the partitions' registers (mid)             490.3-532.2   326.5-365.7
+reference of the port budgets (mean at the top's       526.1         352.5
 registers)
 =====================================================  ============  ============
 
