@@ -1,3 +1,71 @@
+Release 1.2
+===========
+
+Release 1.2 is commit 77880fa. ``make -j3 signoff THREADS=4`` ran on a clean checkout of it in a
+folder beside the project, so that the lock check compared the locked limits and testbench. It
+took 5,827 s and exited 2 at the top's sign-off run, which failed electrical, so ``make checks``
+did not run in that folder.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS hau_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS hau_finish: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL hau_top (not signed off): 27 passed; failed: electrical; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+            fail slew/func/SS: 40 pins over; worst u_intake.entry_data[1][189]$_DFFE_PP_/SE 0.3273 ns (at most 0.32)
+            fail slew/shift/SS: 40 pins over; worst u_intake.entry_data[1][189]$_DFFE_PP_/SE 0.3273 ns (at most 0.32)
+            fail drop/VDD: 3.8091 % (at most 2), 26.7 mV at u_bank2 (124.494, 79.497) [open: tool: ...]
+            fail drop/VSS: 3.8694 % (at most 2), 27.1 mV at u_bank2 (124.494, 79.113) [open: tool: ...]
+
+Figures of the whole runs: bank setup +1.96 ps, hold +0.67 ps, 89.2 mW, drop 0.79%; finish
+partition setup +8.36 ps, hold +2.14 ps, 133.8 mW, drop 0.55%, utilization 64.21%; top setup +6.24 ps, hold
++5.08 ps, 506.6 mW, cell area 3,294.8 um2. The top's static drop rows were tried again and read as
+in release 1.1.
+
+With the release bars, in their own output folders on the same checkout::
+
+    SIGNOFF PASS hau_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hau_finish: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top was not run with the release bars, which allow nothing open.
+
+Equivalence and own checks
+--------------------------
+
+In the same run, before the sign-off runs::
+
+    eqcheck hau_bank: equivalent
+    eqcheck hau_finish: equivalent, the RTL to the placed netlist and that to the routed netlist
+    eqcheck hau_top: equivalent
+    verdict EQUIVALENT | registers paired 25558 | through an inversion 3277   (equivalence-frozen)
+
+``make checks`` ran in the main checkout on layouts with the same bytes (below)::
+
+    pass flat-timing      (setup +3.6 ps SS, hold +4.8 ps FF, both modes)
+    pass clock-tree       (insertion 567.6 ps SS, skew 79.9 ps SS and 50.7 ps FF)
+    pass cell-mix         (finish utilization 64.2%; hold cells 1.89%, 1.96%, 6.88%, 2.19% over the design)
+    pass four-state
+    pass scan-shift
+    pass latency
+    pass bus-budget       (every part within its budget, least margin 9.3 ps)
+    FAIL flow-budget      (four of twelve groups more than 10 ps off their derivation)
+    pass ir-budget        (2.03% VDD, 1.94% VSS, at most 3%)
+
+The miss stands in ``signoff/pending`` and in ``runs/closure_1_2.rst``.
+
+The same layouts
+----------------
+
+Each level's final DEF from the release folder has the same bytes as the layouts that the main
+checkout built and judged (SHA-256 beginning 0e69c31d for the bank, unchanged since 85d348e,
+aa902e23 for the finish partition and 6974a578 for the top).
+
+An earlier release run of this version, on 0cdbc9c, stopped after 1,049 s at the finish
+partition's equivalence, whose routed netlist holds copies of clock gates that the RTL job could
+not pair (exit 2). 77880fa proves such a netlist through its placed netlist.
+
 Release 1.1
 ===========
 

@@ -12,14 +12,15 @@ record per hit, out of order by tag. It is built in ASAP7 at 1.47 GHz (680 ps) a
 The specification is `doc/plan.rst` with `doc/interface.rst`; the review table is
 `doc/design_review.rst`, the bus plan `doc/bus_plan.rst` and the notes for chip integration
 `doc/integration.rst`. The closure of the first full pass is recorded in `runs/closure.rst`, that of release 1.1 in
-`runs/closure_1_1.rst`.
+`runs/closure_1_1.rst`, and the finish partition's area recovery of release 1.2 in `runs/closure_1_2.rst`.
 
 ## Targets and results
 
-Release 1.1 is commit 3fac466. Its figures come from `make signoff` run on a clean checkout of
-that commit beside the project (`runs/release.rst`): every level rebuilt to GDS, the sign-off
-command's whole run of each level and the project's own checks (`make checks`). Later commits
-change documents only. Release 1.0 (9f26443) stays buildable from its commit.
+Release 1.2 is commit 77880fa. Its figures come from `make signoff` run on a clean checkout of
+that commit beside the project (`runs/release.rst`): every level rebuilt to GDS, the equivalence
+checks, the sign-off command's whole run of each level and the project's own checks (`make
+checks`). Later commits change documents only. Releases 1.1 (3fac466) and 1.0 (9f26443) stay
+buildable from their commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -29,20 +30,20 @@ change documents only. Release 1.0 (9f26443) stays buildable from its commit.
 | fill port to far segment SRAM write | at most 5 cycles | 3 | `make latency` |
 | bank result register to finish input | at most 4 cycles | 2 | `make latency` |
 | bus latencies of the bus plan | as planned | all 21 as planned | `make latency` |
-| bus budgets (the top's share 430 ps on its own hops) | 230 / 200 / 230 ps | every part within, least margin 31.7 ps | `make checks` |
+| bus budgets (the top's share 430 ps on its own hops) | 230 / 200 / 230 ps | every part within, least margin 9.3 ps (park lane B, top's share) | `make checks` |
 | outline, bank / finish / top | 32,000 / 28,900 / 189,100 um2 | 31,838 / 28,748 / 188,138 um2 | whole runs |
 | setup / hold, bank | 0 / 0 | +1.96 / +0.67 ps | bank whole run |
-| setup / hold, finish | 0 / 0 | +12.7 / +2.9 ps | finish whole run |
-| setup / hold, top (partitions by their views) | 0 / 0 | +1.89 / +5.0 ps | top whole run |
-| flat timing, both levels, SS and FF, both modes | 0 / 0 | setup +4.5 ps SS, hold +3.5 ps FF | `make checks` |
-| clock insertion from the corner pin | at most 650 ps | 581.0 ps SS, 403.3 ps FF | `make checks` |
-| skew across both levels | at most 120 ps | 67.8 ps SS, 54.4 ps FF | `make checks` |
-| hold cells | under 7% of cell area | bank 1.89%, finish 2.11%, top 6.45%, whole design 2.21% | `make checks` |
-| SLVT share | at most 35% of cells | bank 17.6%, finish 14.2%, top 12.6% | `make checks` |
-| utilization after routing | bank 62%, finish 64% (within a point) | 61.8%, **65.035%** | `make checks` |
-| static IR drop | 1.0% a partition, 2.0% the top | bank 0.79%, finish 0.66%, top 3.81% VDD, 3.87% VSS at the partitions' centre nodes | whole runs |
-| drop from bump to cell (own check in place of the top's figure) | at most 3% | 2.04% VDD, 1.94% VSS | `make checks` |
-| power, workload | no limit | bank 89.2 mW, finish 132.6 mW, whole design 505.6 mW | whole runs |
+| setup / hold, finish | 0 / 0 | +8.36 / +2.14 ps | finish whole run |
+| setup / hold, top (partitions by their views) | 0 / 0 | +6.24 / +5.08 ps | top whole run |
+| flat timing, both levels, SS and FF, both modes | 0 / 0 | setup +3.6 ps SS, hold +4.8 ps FF | `make checks` |
+| clock insertion from the corner pin | at most 650 ps | 567.6 ps SS, 390.3 ps FF | `make checks` |
+| skew across both levels | at most 120 ps | 79.9 ps SS, 50.7 ps FF | `make checks` |
+| hold cells | under 7% of cell area | bank 1.89%, finish 1.96%, top 6.88%, whole design 2.19% | `make checks` |
+| SLVT share | at most 35% of cells | bank 17.6%, finish 14.7%, top 11.6% | `make checks` |
+| utilization after routing | bank 62%, finish 64% (within a point) | 61.8%, 64.2% (release 1.1: 65.035%) | `make checks` |
+| static IR drop | 1.0% a partition, 2.0% the top | bank 0.79%, finish 0.55%, top 3.81% VDD, 3.87% VSS at the partitions' centre nodes | whole runs |
+| drop from bump to cell (own check in place of the top's figure) | at most 3% | 2.03% VDD, 1.94% VSS | `make checks` |
+| power, workload | no limit | bank 89.2 mW, finish 133.8 mW, whole design 506.6 mW | whole runs |
 | mutants, all / control | 26 of 30 / 14 of 20 | bank 96.7% / 100%, finish 90% / 100%, top 100% / 85% | whole runs, `runs/mutants.rst` |
 | coverage, lines and branches | 90% | 100% at every level | whole runs |
 | scan chains | at most 2,000 flops each | bank 873, finish 1,594, top 846; shift passes | `make checks` |
@@ -50,12 +51,16 @@ change documents only. Release 1.0 (9f26443) stays buildable from its commit.
 
 ## Status
 
-**Dinajpur-HAU 1.1 is not signed off.** `SIGNOFF PASS hau_bank` and `SIGNOFF PASS hau_finish`;
-`SIGNOFF OPEN hau_top`, where every check but the static drop passes and the drop rows stand open as a fault of the command's model (below), in the release run of 3fac466. With the release bars (`signoff run
---release`) the bank and the finish partition pass; the top was not run with them, since they allow
-nothing open. In `make checks` every own check passes but cell-mix, where the finish partition's
-utilization is 65.035% against 65.0% at the band's edge. The RTL is frozen at commit 58322e1 and
-has not changed since.
+**Dinajpur-HAU 1.2 is not signed off.** In the release run of 77880fa: `SIGNOFF PASS hau_bank`
+and `SIGNOFF PASS hau_finish`, also with the release bars (`signoff run --release`). `SIGNOFF FAIL hau_top`: 27 checks pass,
+the static drop rows stand open as a fault of the command's model, and electrical fails on the
+scan enable of 40 of the top's flops at SS, 327.3 ps against 320 ps (below). In `make checks`, run
+on byte-identical layouts in the main checkout, every own check passes but check-flow-budget, whose
+derivation of the top's flow budgets does not settle (below). The finish partition's utilization is 64.2%, in the band
+(release 1.1: 65.035%). The RTL was frozen at 58322e1. Release 1.2 changes one file after the
+freeze, `rtl/hau_finish_delay.sv` (10f36ae), for area: the carried fields store alternating
+polarity, and `make equivalence-frozen` proves the finish partition equal to the frozen RTL's,
+register by register, 3,277 registers through an inversion.
 
 Closed:
 
@@ -66,26 +71,36 @@ Closed:
   apart from the RTL at the top's ports.
 - Synthesis, scan, floorplan, power grid, placement, clock trees, routing, ECO, GDS and hand-off
   views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) at every level, with
-  no router marker; equivalence of the routed netlists with the RTL.
+  no router marker; equivalence of the routed netlists with the RTL (the finish partition's through
+  its placed netlist, since the routed one holds copies of clock gates), and of the finish
+  partition with the frozen RTL's.
 - `SIGNOFF PASS` at the bank and the finish partition, within the outline goals, also with the
-  release bars.
+  release bars (29 checks each).
 - Own checks: flat timing of both levels in both modes at SS and FF, insertion and skew, hold
-  cells (every level and the whole design), SLVT share, four-state simulation, scan shift,
-  latencies, bus budgets with the top's 430 ps share on its own hops, and the static drop from
-  bump to cell.
+  cells (every level and the whole design), SLVT share, utilization, four-state simulation, scan
+  shift, latencies, bus budgets with the top's 430 ps share on its own hops, and the static drop
+  from bump to cell.
+- Finish partition area (release 1.2, `runs/closure_1_2.rst`): carried fields without an
+  inverter per bit, clock gates split into copies so that neighbouring stages share the tree, the
+  scan enable tree built once on the routed database; 65.035% to 64.2%.
 
-Open (each stands in `signoff/pending` with its figure and cause):
+Open (the drop rows and check-flow-budget stand in `signoff/pending` with their figures and causes):
 
 - Top static drop: 3.81% on VDD and 3.87% on VSS against 2.0%, at the partitions' centre nodes. The sign-off command
   loads each partition as one sink per supply pin stripe at its centre column, and most of the
   drop lies on the last microns of pin and on the M8 that carries the lumped column
   (`runs/closure.rst`), so the rows start with `tool:`. The project's own check stands in: from
-  the bumps to the worst cell of any partition, 2.04% VDD, 1.94% VSS, against 3%.
-- Finish partition utilization 65.035% after routing, against 64% within a point, about 10 um2
-  over the edge. Eight attempts are recorded in `runs/closure_1_1.rst`; scan chains ordered by
-  clock leaf and one tie per register file were kept.
-- No CI trial was run on the commits of release 1.1; the release run's `make signoff` ran the
-  flow, the equivalence checks and every sign-off run.
+  the bumps to the worst cell of any partition, 2.03% VDD, 1.94% VSS, against 3%.
+- Top electrical: the scan enable reaches 40 flops of `u_intake.entry_data` with a slew of
+  327.3 ps at SS, against 320 ps, in the release run; the flow's own reports met the limit. Slew
+  repair with a 10% margin in the top's ECO stage was tried and changed nothing (its estimate saw
+  no miss), so the fix is open. The release run stopped there, before `make checks`.
+- check-flow-budget fails on four of twelve groups. The top's flow budgets are derived from the
+  bus budget check's worst path of each hop, and where a figure does not bind that path moves to
+  another bit at each build of the top: two derivations in a row moved four figures by 11 to 38 ps
+  and then four others by 17 to 85 ps (`runs/closure_1_2.rst`). The bus budgets themselves pass.
+- The FIFO read select and the pipeline's `advance` keep their repair trees (124 um2 on 3fac466);
+  a copy of their registers per data slice was not tried.
 - The sign-off command's DRC ran on a sample of each die's windows (389 of 1,944 at the top) and
   does not judge the rules that stock blocks break too; its LVS traces metal and vias to the
   cells' pins, since the kit has no LVS deck, and extracts no device. The rest was not checked.
@@ -97,8 +112,9 @@ every level, coverage included, then the model and unit checks, the latency benc
 full size: every level through detailed routing, GDS and its views, with `signoff run --early` at
 every level, the floorplan and scan check (and its planted-fault test), the sign-off command's
 macro, grid, routing, parasitics and slack checks on each routed level, where any miss that
-`signoff/pending` does not list fails, and equivalence of the routed netlists with the RTL. The last
-CI run on record, of 5346236, took 1,510 s. `make checks` runs the project's own checks; `make signoff`
+`signoff/pending` does not list fails, and equivalence of the routed netlists with the RTL. A CI trial
+(`.ci/run` on a clean checkout of 77880fa, empty HOME) passed in 1,802 s, at a lower priority
+beside the release run's top sign-off run, so the figure is an upper bound. `make checks` runs the project's own checks; `make signoff`
 rebuilds every level to GDS and runs the sign-off command in full, then the own checks.
 
 The project needs the installed `signoff` command (the project's sign-off), the team's synthesis,
