@@ -104,7 +104,18 @@ foreach inst [$block getInsts] {
     $net setDoNotTouch 0
   }
 }
-repair_design
+# SCAN ENABLE SLEW
+# scan_en is held by case analysis in both modes, and the timer propagates no transition from a
+# pin held constant, so the slew repair saw none on its tree: the top's whole sign-off run on
+# 77880fa read 327.3 ps at SS at 40 scan enable pins of u_intake.entry_data, against 320 ps, where
+# the sign-off command judges the slew of every net. The case analysis is lifted for the slew
+# repairs of this stage, and set again for the timing repairs.
+proc repair_design_scan_free {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
+repair_design_scan_free
 # Setup is repaired with 3 ps more in hand than in the earlier stages, and the hold repair keeps
 # that margin: the whole sign-off run of the bank on 77b0ddd read setup 0.96 ps worse than this
 # stage's final report (-0.66 ps at hit_w_in[44] against +0.3 ps), on input paths whose hold
@@ -308,7 +319,7 @@ if {[info exists rebuild_scan_enable] && $rebuild_scan_enable} {
   }
   puts "scan enable tree: [llength $tree_cells] buffers and inverters taken down, [llength $tree_loads] loads"
   estimate_parasitics -placement
-  repair_design
+  repair_design_scan_free
 }
 if {[info exists merge_macro_ties] && $merge_macro_ties} {
   source flow/tie_merge.tcl
