@@ -27,7 +27,9 @@ $(1): $(2) FORCE
 endef
 
 FLOW_COMMON := flow/common.tcl flow/pins.tcl
-level_scripts = flow/$(1)/setup.tcl $(pdn_script_$(1))
+level_scripts = flow/$(1)/setup.tcl $(pdn_script_$(1)) $(budget_script_$(1))
+# the top's flow budgets, written by scripts/flow_budget.py (make flow-budgets)
+budget_script_hau_top := flow/hau_top/flow_budgets.tcl
 pdn_script_hau_bank := flow/partition_pdn.tcl
 pdn_script_hau_finish := flow/partition_pdn.tcl
 pdn_script_hau_top := flow/hau_top/pdn.tcl

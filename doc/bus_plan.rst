@@ -168,19 +168,20 @@ its 230 ps. The total stays 660 ps.
 
 The top times such a hop over the whole path, through the partition's timing view, and would
 meet setup with the partition's side well under 230 ps while its own share ran over 430 ps. Its
-layout therefore times the paths through each group of these partition pins against the period
-less the slack that the partition's side leaves, and 10 ps more (``flow_budgets`` in the top's
-settings). A hop into a bank meets 430 ps where its whole path keeps 230 ps less the bank's
-receiver side, so its group is timed against 440 ps plus the receiver side of the hop's worst
-path. A hop out of a bank is timed against 440 ps plus the least driver side of the banks that
-drive the top through that port. The times come from the bus budget check's SS report: 521 ps
-for the request credits into ``u_bank1`` up to 620 ps for park lane A into ``u_bank0``, and
-537 ps for the line requests out of both north banks (driver 97.6 ps). ``make check-flow-budget``
-compares them with the report of the layouts at hand. Where a group's time does not bind, the
-worst path of its hop moves to another bit at each build of the top, so the derivation does not
-settle, and the check stands open. The
-committed constraints do not carry these times, so the views and the sign-off runs time the ports
-against the plain budgets.
+layout therefore times the paths through each partition pin of these hops against the period
+less the slack that the partition's side at that pin leaves, and 10 ps more (``flow_budgets``).
+All paths through a pin share the top's part, so a pin into a bank is timed against 440 ps plus
+the bank's receiver side of the port's worst path, and a pin out of a bank against 440 ps plus the
+bank's driver side. ``scripts/partition_sides.tcl`` takes these sides from the bank's routed
+database and its own constraints at SS, and ``make flow-budgets`` writes the figures into the
+top's settings (``flow/hau_top/flow_budgets.tcl``, one figure a pin, 1,950 pins of 15 port
+groups, 496 to 628 ps). They follow the bank's layout alone, so they stay put while the top is
+built again; ``make check-flow-budget`` compares them with the bank's sides at hand and fails on
+any figure more than 10 ps off. Release 1.2 gave each group of pins one figure, from the side of
+the hop's worst path in the flat timing of both levels, which moved to another bit at each build
+of the top; taken pin by pin in flat timing, the sides still moved by up to 21 ps with the top's
+load and slew at the bank's boundary cells. The committed constraints do not carry these times,
+so the views and the sign-off runs time the ports against the plain budgets.
 
 The bus budget check (``make check-bus-budget``) takes the worst setup path of every hop of a bus,
 from one register stage to the next, in flat timing of both levels and splits it at the partition

@@ -92,21 +92,29 @@ proc keep_gate_enables {} {
 # FLOW BUDGETS OF THE TOP'S OWN HOPS
 # The top times a hop between its own registers and a partition over the whole path, through the
 # partition's timing view, while the bus plan (section Port budgets) gives the top's side of such a
-# hop 430 ps alone. A level that sets flow_budgets, pairs of partition pins and a time in ps, times
-# the paths through those pins against that time in place of the period, so that they keep the
-# slack that the partition's side leaves to the top's share. Only the layout's repairs see these:
-# the committed constraints, which the views and the sign-off read, are unchanged.
+# hop 430 ps alone. A level that sets flow_budgets, pairs of a partition pin and a time in ps, times
+# the paths through each pin against its time in place of the period, so that they keep the slack
+# that the partition's side at the pin leaves to the top's share. Pins of equal time share one
+# exception. Only the layout's repairs see these: the committed constraints, which the views and
+# the sign-off read, are unchanged.
 proc apply_flow_budgets {} {
   global flow_budgets
   if {![info exists flow_budgets]} return
+  set by_time [dict create]
+  set count 0
   foreach {pattern time} $flow_budgets {
     set pins [get_pins $pattern]
     if {![llength $pins]} {
       error "flow_budgets: no pins match $pattern"
     }
-    set_max_delay $time -through $pins
-    puts "flow budget: $pattern, $time ps at [llength $pins] pins"
+    dict lappend by_time $time {*}$pins
+    incr count [llength $pins]
   }
+  dict for {time pins} $by_time {
+    set_max_delay $time -through $pins
+  }
+  set times [lsort -integer [dict keys $by_time]]
+  puts "flow budgets: $count pins, [dict size $by_time] times from [lindex $times 0] to [lindex $times end] ps"
 }
 
 # HOLD AT WIDE INPUT STEMS

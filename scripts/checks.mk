@@ -388,35 +388,52 @@ check-bus-budget-fault: $(CHECK_VIEWS)
 	fi
 
 # FLOW BUDGETS
-# The top's flow budgets against their derivation from the bus budget check's SS report. In make
-# checks, check-bus-budget writes that report first, and this check only reads it.
+# The top's flow budgets, one per partition pin, against their derivation from the bank's side at
+# each port of the top's own hops (scripts/partition_sides.tcl, on the bank's routed database).
+# make flow-budgets writes the budgets anew from those sides; the top is then built again.
 CHECK_CHECKS += flow-budget
-.PHONY: check-flow-budget check-flow-budget-fault
-FLOW_BUDGET_SETUP := flow/hau_top/setup.tcl
-flow_budget = python3 scripts/flow_budget.py --report $(CHECKS)/bus/SS.txt --setup $(1)
+.PHONY: check-flow-budget check-flow-budget-fault flow-budgets
+FLOW_BUDGET_SETUP := flow/hau_top/flow_budgets.tcl
+FLOW_BUDGET_SIDES := $(CHECKS)/flow_budget/hau_bank_sides.txt
+flow_budget = python3 scripts/flow_budget.py --report $(FLOW_BUDGET_SIDES) --setup $(1)
 
-check-flow-budget:
+# The sides take seconds, so they are taken anew at every call.
+$(FLOW_BUDGET_SIDES): $(CHECKS)/stamps/hau_bank.db.sha FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(call check_env,hau_bank) CHECK_REPORT=$@.new $(call run_check_script,scripts/partition_sides.tcl,$(CHECKS)/flow_budget/hau_bank_sides.log) \
+	  && mv $@.new $@ \
+	  || { grep -hE '^FAIL' $@.new 2>/dev/null; grep -E 'ERROR|Error' $(CHECKS)/flow_budget/hau_bank_sides.log | tail -3; \
+	       echo "FAIL the bank's sides, see $(CHECKS)/flow_budget/hau_bank_sides.log"; false; }
+
+check-flow-budget: $(FLOW_BUDGET_SIDES)
 	@mkdir -p $(CHECKS)
 	@$(call flow_budget,$(FLOW_BUDGET_SETUP)) > $(CHECKS)/flow_budget.txt; status=$$?; cat $(CHECKS)/flow_budget.txt; exit $$status
 
-# A copy of the settings raises the hit bus into u_bank0 by 20 ps. That group must fail on its
-# figure, and every other verdict must read as with the unchanged settings.
+flow-budgets: $(FLOW_BUDGET_SIDES)
+	@python3 scripts/flow_budget.py --report $(FLOW_BUDGET_SIDES) --write $(FLOW_BUDGET_SETUP) \
+	  --source "the bank's routed database built at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl flow constraints || echo ' with uncommitted changes')"
+
+# A copy of the budgets raises the first pin of the hit bus into u_bank0 by 20 ps. That pin's group
+# must fail on that pin's figure, and every other verdict must read as with the unchanged budgets.
 CHECK_FLOW_BUDGET_FAULT := $(CHECKS)/fault/flow_budget
-check-flow-budget-fault:
+check-flow-budget-fault: $(FLOW_BUDGET_SIDES)
 	@rm -rf $(CHECK_FLOW_BUDGET_FAULT); mkdir -p $(CHECK_FLOW_BUDGET_FAULT)
-	@awk '$$1 == "{u_bank0/hit_w_in[*]}" && NF == 2 { $$2 += 20; $$0 = "  " $$0 } { print }' \
-	  $(FLOW_BUDGET_SETUP) > $(CHECK_FLOW_BUDGET_FAULT)/setup.tcl
-	@[ $$(diff $(FLOW_BUDGET_SETUP) $(CHECK_FLOW_BUDGET_FAULT)/setup.tcl | grep -c '^>') -eq 1 ] || { echo "check-flow-budget-fault: nothing planted"; false; }
+	@awk '!done && $$1 ~ /^\{u_bank0\/hit_w_in\[[0-9]+\]\}$$/ && NF == 2 { $$2 += 20; $$0 = "  " $$0; done = 1 } { print }' \
+	  $(FLOW_BUDGET_SETUP) > $(CHECK_FLOW_BUDGET_FAULT)/budgets.tcl
+	@[ $$(diff $(FLOW_BUDGET_SETUP) $(CHECK_FLOW_BUDGET_FAULT)/budgets.tcl | grep -c '^>') -eq 1 ] || { echo "check-flow-budget-fault: nothing planted"; false; }
 	@fault=$(CHECK_FLOW_BUDGET_FAULT); \
-	figure=$$(awk '$$1 == "{u_bank0/hit_w_in[*]}" { print $$2 }' $$fault/setup.tcl); \
+	planted=$$(diff $(FLOW_BUDGET_SETUP) $$fault/budgets.tcl | grep '^>' | awk '{ print $$2, $$3 }' | tr -d '{}'); \
+	pin=$${planted% *}; figure=$${planted#* }; \
 	$(call flow_budget,$(FLOW_BUDGET_SETUP)) > $$fault/baseline.txt; \
-	if $(call flow_budget,$$fault/setup.tcl) > $$fault/fault.txt; then \
+	if $(call flow_budget,$$fault/budgets.tcl) > $$fault/fault.txt; then \
 	  echo "check-flow-budget-fault: the raised figure passed"; false; \
 	else \
 	  for run in baseline fault; do grep -E '^(pass|FAIL)' $$fault/$$run.txt > $$fault/$$run.verdicts; done; \
 	  changed=$$(diff $$fault/baseline.verdicts $$fault/fault.verdicts | grep '^>'); \
-	  if [ $$(echo "$$changed" | grep -c .) -eq 1 ] && echo "$$changed" | grep -qF "> FAIL flow budget u_bank0/hit_w_in[*]: $$figure ps "; then \
-	    echo "check-flow-budget-fault: caught, $${changed#> }"; \
+	  if [ $$(echo "$$changed" | grep -c .) -eq 1 ] && echo "$$changed" | grep -qF '> FAIL flow budget u_bank0/hit_w_in[*]: 1 of ' \
+	      && grep -qF "  $$pin: $$figure ps in the settings, derived " $$fault/fault.txt; then \
+	    echo "check-flow-budget-fault: caught, $${changed#> }; $$(grep -F "  $$pin: " $$fault/fault.txt | sed 's/^ *//')"; \
 	  else \
 	    echo "check-flow-budget-fault: failed without the raised figure's finding, see $$fault/fault.txt"; false; \
 	  fi; \

@@ -7,82 +7,88 @@ import re
 import sys
 
 # DERIVATION
-# A group's figure is the top's share of 430 ps, 10 ps more, and the partition's side of the worst
-# SS path of its hop, rounded down to whole ps (bus plan, section Port budgets).
+# A pin's figure is the top's share of 430 ps, 10 ps more, and the partition's side at that pin at
+# SS, rounded down to whole ps (bus plan, section Port budgets). The side is the bank's own, at the
+# port of the pin, from the bank's routed database and constraints: every bank is one layout.
 CORNER = "SS"
 TOP_SHARE = 430
 ADDED = 10
 
-# The worst path of a hop moves to another bit whenever the top is built again, and its partition
-# side with it (the fill receiver into u_bank0 read 137.0 ps on a4b6666 and 164.1 on 3fac466). A
-# figure within the 10 ps added of its derivation, either way, keeps the top's part of that path
-# within its share, so it stands; one further off is stale.
+# A figure within the 10 ps added of its derivation, either way, keeps the top's part of the pin's
+# paths within its share, so it stands; one further off is stale.
 TOLERANCE = ADDED
 
-# HOPS OF EACH GROUP
-# Each group's hop as the bus budget check names it. A strip stands for the top's own registers.
-HOPS = {
-    "u_bank0/hit_w_in[*]": "hit, north row: west strip to u_bank0",
-    "u_bank2/hit_w_in[*]": "hit, south row: west strip to u_bank2",
-    "u_bank0/park_w_in[*]": "park lane A: west strip to u_bank0",
-    "u_bank2/park_w_in[*]": "park lane B: west strip to u_bank2",
-    "u_bank0/fill_n_in[*]": "fill: north strip to u_bank0",
-    "u_bank1/fill_n_in[*]": "fill: north strip to u_bank1",
-    "u_bank0/reqcr_n_in[*]": "request credits, west column: north strip to u_bank0",
-    "u_bank1/reqcr_n_in[*]": "request credits, east column: north strip to u_bank1",
-    "u_bank0/req_n_own_out[*] u_bank0/req_n_fwd_out[*]": "line request, west column: u_bank0 to north strip",
-    "u_bank1/req_n_own_out[*] u_bank1/req_n_fwd_out[*]": "line request, east column: u_bank1 to north strip",
-    "u_bank0/hitcr_w_out[*]": "hit credits, north row: u_bank0 to west strip",
-    "u_bank2/hitcr_w_out[*]": "hit credits, south row: u_bank2 to west strip",
+# THE TOP'S OWN HOPS
+# Each bank port that faces the top's own registers, and the banks whose copy of it does (bus plan,
+# section Buses): the west strip feeds the hit bus and park lanes into u_bank0 and u_bank2
+# and takes their hit credits and u_bank0's slot release; the north strip feeds the fills and the
+# request credits into u_bank0 and u_bank1 and takes their line requests.
+INSTANCES = {
+    "hit_w_in": ("u_bank0", "u_bank2"),
+    "park_w_in": ("u_bank0", "u_bank2"),
+    "fill_n_in": ("u_bank0", "u_bank1"),
+    "reqcr_n_in": ("u_bank0", "u_bank1"),
+    "req_n_own_out": ("u_bank0", "u_bank1"),
+    "req_n_fwd_out": ("u_bank0", "u_bank1"),
+    "hitcr_w_out": ("u_bank0", "u_bank2"),
+    "rel_w_out": ("u_bank0",),
 }
+LEVEL = "hau_bank"
 
 # REPORT LINES
-HOP = r"(?P<hop>[^:]+: .+? to .+?)"
-PART = re.compile(rf"^(pass|FAIL) (?P<corner>SS|FF) setup {HOP}, "
-                  r"(?P<part>driver and channel|channel and receiver|driver|channel|receiver) "
-                  r"(?P<time>-?\d+\.\d) ps(?: \(.*\))?, budget \d+, margin -?\d+\.\d$")
-PATH = re.compile(rf"^(pass|FAIL) (SS|FF) setup {HOP}, path -?\d+\.\d ps, budget \d+, "
-                  r"slack -?\d+\.\d, from \S+ to \S+$")
-HOLD = re.compile(rf"^(pass|FAIL) FF hold {HOP}, slack -?\d+\.\d ps, from \S+ to \S+$")
-UNTIMED = re.compile(rf"^FAIL (?P<corner>SS|FF) (?:(?:setup|hold) )?{HOP}, "
-                     r"(?:no pins match .*|no register-to-register path through .*|path not split: .*)$")
-WHOLE = re.compile(r"^FAIL (?P<corner>SS|FF) "
-                   r"(?:views missing: .*|\S+ has estimated parasitics only|clock ideal, .*)$")
-HEADER = re.compile(r"^(\S+ parasitics: .*|clock: propagated)$")
+SIDE = re.compile(r"^side (?P<corner>SS|FF) (?P<level>\w+), (?P<part>driver|receiver) (?P<time>-?\d+\.\d) ps "
+                  r"at (?P<port>(?P<bus>\w+)\[\d+\])$")
+NO_PATH = re.compile(r"^untimed (?P<corner>SS|FF) (?P<level>\w+), no timed path through (?P<port>\S+)$")
+FAILED = re.compile(r"^FAIL (?P<corner>SS|FF) (?P<level>\w+), .*$")
+HEADER = re.compile(r"^\w+ sides at (SS|FF) from \S+ with \S+$")
 
 
 def read_report(path):
-    """Side times by (hop, part) at the corner, the hops that could not be timed, and faults."""
-    times = {}
+    """Sides by top pin at the corner, pins without a path, and the report's faults."""
+    sides = {}
     untimed = {}
     faults = []
+    seen = set()
     with open(path) as report:
         for number, line in enumerate(report, 1):
             line = line.rstrip("\n")
-            if not line.strip() or HEADER.match(line) or PATH.match(line) or HOLD.match(line):
+            if not line.strip() or HEADER.match(line):
                 continue
-            part = PART.match(line)
-            if part:
-                if part["corner"] == CORNER:
-                    key = (part["hop"], part["part"])
-                    if key in times:
-                        faults.append(f"line {number} repeats {part['hop']}, {part['part']} "
-                                      f"(first at line {times[key][1]})")
-                    else:
-                        times[key] = (float(part["time"]), number, line)
+            side = SIDE.match(line)
+            no_path = NO_PATH.match(line)
+            match = side or no_path
+            if match and (match["level"] != LEVEL or match["corner"] != CORNER):
+                faults.append(f"line {number} is not of {LEVEL} at {CORNER}: {line}")
                 continue
-            failed = UNTIMED.match(line)
-            if failed:
-                if failed["corner"] == CORNER:
-                    untimed.setdefault(failed["hop"], (number, line))
+            if side:
+                if side["port"] in seen:
+                    faults.append(f"line {number} repeats {side['port']}")
+                    continue
+                seen.add(side["port"])
+                if side["bus"] not in INSTANCES:
+                    faults.append(f"line {number}: {side['bus']} is no port of the top's own hops")
+                    continue
+                for instance in INSTANCES[side["bus"]]:
+                    sides[f"{instance}/{side['port']}"] = {
+                        "part": side["part"], "time": float(side["time"]), "line": number}
                 continue
-            whole = WHOLE.match(line)
-            if whole:
-                if whole["corner"] == CORNER:
-                    faults.append(f"line {number}: {line}")
+            if no_path:
+                bus = re.sub(r"\[\d+\]$", "", no_path["port"])
+                for instance in INSTANCES.get(bus, ()):
+                    untimed[f"{instance}/{no_path['port']}"] = number
+                continue
+            if FAILED.match(line):
+                faults.append(f"line {number}: {line}")
                 continue
             faults.append(f"line {number} not parsed: {line}")
-    return times, untimed, faults
+    for bus in INSTANCES:
+        if not any(port.startswith(bus + "[") for port in seen):
+            faults.append(f"no side of {bus}")
+    return sides, untimed, faults
+
+
+def derive(time):
+    return math.floor(TOP_SHARE + ADDED + time)
 
 
 def tcl_words(text):
@@ -112,7 +118,7 @@ def tcl_words(text):
 
 
 def read_budgets(path):
-    """The pairs of flow_budgets in a level's settings, in their order."""
+    """The pairs of flow_budgets in a Tcl file, in their order."""
     with open(path) as settings:
         text = settings.read()
     start = re.search(r"^set flow_budgets \{", text, re.M)
@@ -129,90 +135,114 @@ def read_budgets(path):
     if not words or len(words) % 2:
         raise ValueError(f"{path}: flow_budgets is not a list of pairs")
     budgets = []
-    for group, figure in zip(words[::2], words[1::2]):
+    for pin, figure in zip(words[::2], words[1::2]):
         if not re.fullmatch(r"\d+", figure):
-            raise ValueError(f"{path}: figure '{figure}' of {group} is not a whole number of ps")
-        budgets.append((" ".join(group.split()), int(figure)))
+            raise ValueError(f"{path}: figure '{figure}' of {pin} is not a whole number of ps")
+        if not re.fullmatch(r"[A-Za-z_][\w.]*(?:/[A-Za-z_][\w.]*)*(?:\[\d+\])?", pin):
+            raise ValueError(f"{path}: '{pin}' is not one pin")
+        budgets.append((pin, int(figure)))
     return budgets
 
 
-def side_of(hop):
-    """The partition's side of a hop from or into the top's own registers."""
-    driver, receiver = hop.split(": ", 1)[1].split(" to ")
-    if driver.endswith(" strip") and not receiver.endswith(" strip"):
-        return "receiver"
-    if receiver.endswith(" strip") and not driver.endswith(" strip"):
-        return "driver"
-    raise ValueError(f"{hop} is not a hop between a bank and the top's own registers")
+def write_budgets(path, sides, source):
+    hops = {group_of(pin) for pin in sides}
+    lines = [
+        "# FLOW BUDGETS OF THE TOP'S OWN HOPS, ONE PER PARTITION PIN",
+        "# Generated by scripts/flow_budget.py (make flow-budgets); edit the generator, not this file.",
+        f"# Each figure is {TOP_SHARE + ADDED} ps plus the partition's side at the pin at {CORNER}, "
+        "rounded down (bus plan,",
+        "# section Port budgets), from the bank's sides (scripts/partition_sides.tcl) of",
+        f"# {source}.",
+        "# make check-flow-budget compares them with the bank's sides at hand.",
+        "set flow_budgets {",
+    ]
+    for pin, side in sides.items():
+        lines.append(f"  {{{pin}}} {derive(side['time'])}")
+    lines.append("}")
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print(f"flow budgets: {len(sides)} pins in {len(hops)} groups written to {path}")
+
+
+def group_of(pin):
+    return re.sub(r"\[\d+\]$", "[*]", pin)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--report", required=True, help="the bus budget check's report at SS")
-    parser.add_argument("--setup", required=True, help="the top's layout settings with flow_budgets")
+    parser.add_argument("--report", required=True, help="the bank's sides from scripts/partition_sides.tcl")
+    parser.add_argument("--setup", help="the top's flow budgets to compare with the report")
+    parser.add_argument("--write", help="write the budgets derived from the report to this file")
+    parser.add_argument("--source", default="the layouts at hand",
+                        help="what the report was made from, for the written file's header")
     args = parser.parse_args()
+    if bool(args.setup) == bool(args.write):
+        parser.error("give one of --setup and --write")
 
     if not os.path.isfile(args.report):
-        print(f"FAIL flow budget: no bus budget report at {args.report}")
+        print(f"FAIL flow budget: no report of the bank's sides at {args.report}")
         return 1
     try:
-        budgets = read_budgets(args.setup)
-        times, untimed, faults = read_report(args.report)
+        sides, untimed, faults = read_report(args.report)
+        budgets = [] if args.write else read_budgets(args.setup)
     except (OSError, ValueError) as error:
         print(f"FAIL flow budget: {error}")
         return 1
 
     report_name = os.path.basename(args.report)
-    print(f"flow budgets of {args.setup} against {args.report} ({CORNER})")
     failed = False
     for fault in faults:
         print(f"FAIL flow budget report {report_name} {fault}")
         failed = True
+    if args.write:
+        if failed:
+            print(f"flow budgets not written: the report has faults")
+            return 1
+        write_budgets(args.write, sides, args.source)
+        return 0
 
-    # Every bank is one layout, so a port out of a bank takes the least driver time over every
-    # bank whose copy of that port drives the top, as the figures of a4b6666 did.
-    def port(group):
-        return re.sub(r"\bu_bank\d/", "u_bank*/", group)
-
-    for group, figure in budgets:
-        hop = HOPS.get(group)
-        if hop is None:
-            print(f"FAIL flow budget {group}: {figure} ps in the settings, "
-                  "no hop of the bus budget check known for it")
-            failed = True
+    print(f"flow budgets of {args.setup} against {args.report} ({CORNER})")
+    # Verdicts by group of pins, each pin that is off named with its report line.
+    groups = {}
+    for pin, figure in budgets:
+        group = groups.setdefault(group_of(pin), {"pins": 0, "off": [], "largest": None})
+        group["pins"] += 1
+        side = sides.get(pin)
+        if side is None:
+            where = f"line {untimed[pin]}: no timed path" if pin in untimed else "no side line"
+            group["off"].append(f"{pin}: {figure} ps in the settings, no {CORNER} side in "
+                                f"{report_name} ({where})")
             continue
-        side = side_of(hop)
-        if side == "driver":
-            hops = [HOPS[other] for other in HOPS if port(other) == port(group)]
+        derived = derive(side["time"])
+        offset = figure - derived
+        if group["largest"] is None or abs(offset) > abs(group["largest"][0]):
+            group["largest"] = (offset, pin)
+        if abs(offset) > TOLERANCE:
+            group["off"].append(f"{pin}: {figure} ps in the settings, derived {derived} ps = "
+                                f"{TOP_SHARE + ADDED} + {side['part']} {side['time']:.1f}, "
+                                f"{abs(offset)} ps {'over' if offset > 0 else 'under'} "
+                                f"({report_name} line {side['line']})")
+    listed = {pin for pin, _ in budgets}
+    for pin, side in sides.items():
+        if pin not in listed:
+            group = groups.setdefault(group_of(pin), {"pins": 0, "off": [], "largest": None})
+            group["off"].append(f"{pin}: no budget in the settings, derived {derive(side['time'])} ps "
+                                f"({report_name} line {side['line']})")
+
+    for name, group in groups.items():
+        largest = ""
+        if group["largest"] is not None:
+            offset, pin = group["largest"]
+            largest = f", largest offset {offset:+d} ps at {pin}"
+        if group["off"]:
+            failed = True
+            print(f"FAIL flow budget {name}: {len(group['off'])} of {group['pins']} pins off their "
+                  f"derivation by more than {TOLERANCE} ps or without one{largest}")
+            for line in group["off"]:
+                print(f"  {line}")
         else:
-            hops = [hop]
-
-        missing = [name for name in hops if (name, side) not in times]
-        if missing:
-            for name in missing:
-                reason = f"line {untimed[name][0]}: {untimed[name][1]}" if name in untimed else "no line"
-                print(f"FAIL flow budget {group}: {figure} ps in the settings, no {CORNER} {side} time of "
-                      f"{name} in {report_name} ({reason})")
-            failed = True
-            continue
-
-        used = [times[(name, side)] for name in hops]
-        least = min(time for time, _, _ in used)
-        exact = TOP_SHARE + ADDED + least
-        derived = math.floor(exact)
-        verdict = "pass" if abs(figure - derived) <= TOLERANCE else "FAIL"
-        failed |= verdict == "FAIL"
-        numbers = ", ".join(str(number) for _, number, _ in used)
-        basis = f"{side} {least:.1f}" if len(used) == 1 else \
-            f"least {side} {least:.1f} of {', '.join(f'{time:.1f}' for time, _, _ in used)}"
-        offset = ""
-        if figure != derived:
-            offset = f", {abs(figure - derived)} ps {'over' if figure > derived else 'under'}"
-        lines = "lines" if len(used) > 1 else "line"
-        print(f"{verdict} flow budget {group}: {figure} ps in the settings, derived {derived} ps "
-              f"= {TOP_SHARE + ADDED} + {basis}{offset} ({report_name} {lines} {numbers})")
-        for _, number, line in used:
-            print(f"  {number}: {line}")
+            print(f"pass flow budget {name}: {group['pins']} pins within {TOLERANCE} ps of their "
+                  f"derivation{largest}")
     return 1 if failed else 0
 
 

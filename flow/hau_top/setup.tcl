@@ -42,27 +42,14 @@ set fast_hold_slack 12
 
 # FLOW BUDGETS
 # The top's own hops get the top's share of the bus plan's budget, 430 ps (apply_flow_budgets).
-# Each group's paths are timed against 440 ps plus the partition's side of its hop's worst path
-# in the bus budget check at SS, rounded down to whole ps. A hop into a bank takes its own
-# receiver side, and a hop out of a bank the least driver side of the banks that drive the top
-# through the same port. The figures are derived from that check's report on the top built with
-# the figures of 3fac466's report (the files of 2a240ae), and make check-flow-budget fails once
-# one is more than 10 ps off its derivation. The worst path of a hop whose figure does not bind
-# moves to another bit at each build, so the derivation does not settle (runs/closure_1_2.rst).
-set flow_budgets {
-  {u_bank0/hit_w_in[*]} 616
-  {u_bank2/hit_w_in[*]} 547
-  {u_bank0/park_w_in[*]} 620
-  {u_bank2/park_w_in[*]} 588
-  {u_bank0/fill_n_in[*]} 593
-  {u_bank1/fill_n_in[*]} 578
-  {u_bank0/reqcr_n_in[*]} 571
-  {u_bank1/reqcr_n_in[*]} 521
-  {u_bank0/req_n_own_out[*] u_bank0/req_n_fwd_out[*]} 537
-  {u_bank1/req_n_own_out[*] u_bank1/req_n_fwd_out[*]} 537
-  {u_bank0/hitcr_w_out[*]} 570
-  {u_bank2/hitcr_w_out[*]} 570
-}
+# The paths through each partition pin of such a hop are timed against 440 ps plus the bank's side
+# at that port, from the bank's routed database and constraints at SS, rounded down to whole ps:
+# one figure a pin, in a file that scripts/flow_budget.py writes (make flow-budgets). The figures
+# follow the bank's layout alone, and make check-flow-budget fails once one is more than 10 ps off
+# its derivation. Release 1.2 timed each group of pins against the side of the hop's worst path in
+# flat timing, which moved from bit to bit at each build of the top (Area recovery of release
+# 1.2, section Flow budgets).
+source flow/hau_top/flow_budgets.tcl
 
 # ROUTING
 set route_adjustment 0.25
