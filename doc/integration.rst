@@ -81,7 +81,7 @@ skew across the block are limited by the specification, section Clocking, to 650
 match the neighbouring units. The top's port registers sit in the west and north strips, and the
 result port registers at the east edge of the finish partition.
 
-The figures below are measured on the routed layouts of 77880fa: the insertion, skew and arrivals
+The figures below are measured on the routed layouts of b25e2b9: the insertion, skew and arrivals
 by ``make checks`` (check-clock-tree, which times both levels flat with extracted parasitics), the
 reference by flat timing (check-flat-timing), which takes it as the top's own timing does.
 Arrivals are from the corner pin, at SS and at FF; a mid arrival is the mean of a register's early
@@ -90,11 +90,11 @@ and late arrival.
 =====================================================  ============  ============
 item                                                   SS, ps        FF, ps
 =====================================================  ============  ============
-insertion, corner pin to the latest register           567.6         390.3
-skew across both levels                                79.9          50.7
-arrival at the top's registers (mid)                   520.4-530.6   347.6-358.1
-arrival at the partitions' registers (mid)             490.3-532.2   326.5-365.7
-reference of the port budgets (mean at the top's       526.1         352.5
+insertion, corner pin to the latest register           569.1         395.5
+skew across both levels                                67.9          52.2
+arrival at the top's registers (mid)                   506.5-513.8   339.9-347.3
+arrival at the partitions' registers (mid)             491.1-533.3   329.2-370.4
+reference of the port budgets (mean at the top's       510.9         343.4
 registers)
 =====================================================  ============  ============
 
@@ -141,22 +141,23 @@ for the top's grid, as the specification gives in section Power. The grid is fed
 (``signoff/hau_top.bumps.toml``, written by ``scripts/bumps.py``): each rail has a bump every
 43.2 um across and up the die, the two rails staggered by 21.6 um.
 
-Power in the sustained workload (bench run ``workload``, TT, whole runs on a4b6666):
+Power in the sustained workload (bench run ``workload``, TT, whole runs of the release run of
+b25e2b9):
 
 ==================  ==========  =====================
 level               power, mW   static drop, VDD/VSS
 ==================  ==========  =====================
 ``hau_bank``, each  89.2        0.79% / 0.79%
-``hau_finish``      132.6       0.53% / 0.68%
-whole design        505.5       see below
+``hau_finish``      133.8       0.51% / 0.56%
+whole design        506.5       see below
 ==================  ==========  =====================
 
 The top's IR run loads each partition instance with that partition's power from its own run, as
 one sink per M6 supply pin stripe at the partition's centre column. It reads 3.81% on VDD and
 3.87% on VSS at those centre nodes, which a partition never sees, since it draws its current
-through its own grid along the whole length of each stripe. The top's own cells read 1.25% and
-1.15% in the same run. From the bumps to the worst cell of any partition the drop is at most
-2.03% on VDD and 1.94% on VSS (``make checks``, check-ir-budget).
+through its own grid along the whole length of each stripe. The top's own cells read 1.24% and
+1.16% in the same run. From the bumps to the worst cell of any partition the drop is at most
+2.03% on VDD and 1.95% on VSS (``make checks``, check-ir-budget).
 
 Hand-off views
 --------------

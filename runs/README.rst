@@ -42,7 +42,11 @@ hau_finish, release 1.1 3fac466 sign-off     +12.7     0         +2.9      0    
 hau_top, release 1.1    3fac466 sign-off     +1.9      0         +5.0      0        0       3,337 um2    ``closure_1_1.rst``
 hau_finish, new RTL     10f36ae final        +10.6     0         +4.9      0        not run see record   ``closure_1_2.rst``
 hau_finish, gate copies fb53aee final        +4.1      0         +5.1      0        not run see record   ``closure_1_2.rst``
-hau_bank, release 1.2   77880fa sign-off     +2.0      0         +0.7      0        0       9,808 um2    ``release.rst``
-hau_finish, release 1.2 77880fa sign-off     +8.4      0         +2.1      0        0       15,839 um2   ``closure_1_2.rst``
-hau_top, release 1.2    77880fa sign-off     +6.2      0         +5.1      0        0       3,295 um2    ``release.rst``
+hau_bank, 1.2 first cut 77880fa sign-off     +2.0      0         +0.7      0        0       9,808 um2    ``release.rst``
+hau_finish, 1.2 first   77880fa sign-off     +8.4      0         +2.1      0        0       15,839 um2   ``closure_1_2.rst``
+hau_top, 1.2 first cut  77880fa sign-off     +6.2      0         +5.1      0        0       3,295 um2    ``release.rst``
+hau_top, per-pin budget b25e2b9 final        +8.6      0         +7.0      4        0       see record   ``closure_1_2.rst``
+hau_bank, release 1.2   b25e2b9 sign-off     +2.0      0         +0.7      0        0       9,808 um2    ``release.rst``
+hau_finish, release 1.2 b25e2b9 sign-off     +8.7      0         +2.5      0        0       15,904 um2   ``closure_1_2.rst``
+hau_top, release 1.2    b25e2b9 sign-off     +9.3      0         +6.3      0        0       3,237 um2    ``release.rst``
 ======================= ======= ============ ========= ========= ========= ======== ======= ============ ============================

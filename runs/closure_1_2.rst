@@ -102,22 +102,23 @@ database saved 14 um2 on ``advance``).
 Results
 -------
 
-=====================================  ==============  ==============  ==============
-finish partition                       3fac466         new RTL only    77880fa
-=====================================  ==============  ==============  ==============
-standard cell area (module report)     16,067.5 um2    not counted     15,839.0 um2
-design area (flow's final report)      18,113 um2      18,096 um2      17,884 um2
-carried fields, routed                 2,647.4 um2     not counted     2,365.3 um2
-hold cells                             4,343, 332 um2  7,384           3,820, 295 um2
-clock tree and gate copies             282 um2         not counted     427 um2
-general repair buffers                 4,030, 423 um2  4,620           3,792, 311 um2
-utilization (check-cell-mix)           65.035%         65%             64.2%
-hold cells, share of cell area         2.11%           not counted     1.96%
-SLVT share of cells                    14.2%           not counted     14.7%
-=====================================  ==============  ==============  ==============
+=====================================  ==============  ==============  ==============  ==============
+finish partition                       3fac466         new RTL only    77880fa         b25e2b9
+=====================================  ==============  ==============  ==============  ==============
+standard cell area (module report)     16,067.5 um2    not counted     15,839.0 um2    15,903.5 um2
+design area (flow's final report)      18,113 um2      18,096 um2      17,884 um2      17,949 um2
+carried fields, routed                 2,647.4 um2     not counted     2,365.3 um2     not counted
+hold cells                             4,343, 332 um2  7,384           3,820, 295 um2  3,820, 295 um2
+clock tree and gate copies             282 um2         not counted     427 um2         427 um2
+general repair buffers                 4,030, 423 um2  4,620           3,792, 311 um2  3,792, 311 um2
+utilization (sign-off whole run)       65.035%         65%             64.21%          64.45%
+hold cells, share of cell area         2.11%           not counted     1.96%           1.95%
+SLVT share of cells                    14.2%           not counted     14.7%           14.7%
+=====================================  ==============  ==============  ==============  ==============
 
-The "new RTL only" column is a scratch build of 10f36ae read from its DEF and final report. The
-outline is unchanged (28,748 um2). The bank is unchanged and its layout is byte-identical to
+The "new RTL only" column is a scratch build of 10f36ae read from its DEF and final report, and
+the b25e2b9 column adds the scan enable tree built for slew (below). The outline is unchanged
+(28,748 um2). The bank is unchanged and its layout is byte-identical to
 3fac466's (final DEF 0e69c31d).
 
 Equivalence with the frozen RTL
@@ -154,34 +155,54 @@ The top was rebuilt against the new views. Two of its paths needed work:
   cell in LVT at the D pin. The top's ECO now swaps hold cells on short setup paths to SLVT where
   hold keeps its margin (48 cells).
 
-In the release run the top met setup (+6.24 ps) and hold (+5.08 ps) and failed electrical: the
-scan enable reaches 40 flops of ``u_intake.entry_data`` with a slew of 327.3 ps at SS against
-320 ps. The flow's reports met the limit there. A slew margin of 10% for the repair in the top's
-ECO stage was tried on the same routed database and changed nothing, since the stage's estimate
-saw no miss; the item is open.
+In the first release run (77880fa) the top met setup (+6.24 ps) and hold (+5.08 ps) and failed
+electrical: the scan enable reached 40 flops of ``u_intake.entry_data`` with a slew of 327.3 ps at
+SS against 320 ps, where the flow's reports met the limit. A slew margin of 10% for the repair in
+the top's ECO stage changed nothing, since the stage's estimate saw no miss.
+
+Scan enable slew
+----------------
+
+``scan_en`` is held by case analysis in both modes, and the timer propagates no transition from a
+pin held constant. On the top's clock tree database, ``slew_max`` read 0 at all 1,344 scan enable
+pins of ``u_intake`` with the case analysis and 79.3 ps without it, so no repair of the flow ever
+saw a slew on that tree. The ECO stage now lifts the case analysis for its slew repairs and sets
+it again for the timing repairs (d532a17). In the top this added three buffers. In the finish
+partition, whose scan enable tree the ECO rebuilds, the tree is now built for slew as well as
+capacitance: 866 buffers in 42 nets in place of 724, which takes its utilization from 64.21% to
+64.45% in the whole runs, within the band's 64.5%. The bank's layout is unchanged. In the release
+run of b25e2b9 the top passes the electrical check in both modes.
 
 Flow budgets
 ------------
 
-``make check-flow-budget`` (d1d96b5) derives each of the top's flow budgets from the bus budget
-check's SS report as the bus plan states (440 ps plus the partition's side of the hop's worst path)
-and fails when a figure is more than 10 ps off. ``check-flow-budget-fault`` raises one figure by
-20 ps and sees that group fail. On the report of 3fac466 five figures were 12 to 51 ps off. The
-figures were derived anew twice: from the report of 3fac466, and from the report of the top built
-with those figures, where four of them had moved again by 11 to 38 ps. A third report, of the top built with the second figures,
-moved four others by 17 to 85 ps (the hit bus into ``u_bank2`` derived 632 ps against 547 in the
-settings). Where a group's figure does not bind (the hit bus into ``u_bank2`` kept 71.6 ps of its
-share), the worst path of its hop moves to another bit at each build, and the derivation from that
-path's partition side does not settle. The release keeps the second figures, with which the bus
-budgets pass with every part within its share. check-flow-budget fails and stands in
-``signoff/pending``. A derivation from the least partition side over all the group's paths, as
-the bus plan's words read, would settle, but it needs the bus budget check to report that least
-time and would tighten most figures by 50 to 90 ps; it was not tried in this release.
+``make check-flow-budget`` (d1d96b5) derived each of the top's flow budgets from the bus budget
+check's SS report, 440 ps plus the partition's side of the hop's worst path, and failed when a
+figure was more than 10 ps off. On the report of 3fac466 five figures were 12 to 51 ps off. Derived
+anew twice, four figures moved again by 11 to 38 ps and then four others by 17 to 85 ps, because
+the worst path of a hop whose figure does not bind moves to another bit at each build of the top.
+77880fa kept the second figures, and the check failed.
+
+All paths through a partition pin share the top's part, so the figure that keeps that part within
+430 ps is one per pin, 440 ps plus the partition's side at that pin. Taken pin by pin in flat
+timing, the sides of 1,946 pins still moved between two builds of the top, by up to 21 ps at 41 of
+them, with the top's load and slew at the bank's boundary cells. The sides are therefore taken
+from the bank's own routed database and constraints (``scripts/partition_sides.tcl``, 979 ports
+in about 6 s), and ``make flow-budgets`` writes one figure a pin into the top's settings (b25e2b9):
+1,950 pins in 15 groups, 496 to 628 ps. They follow the bank's layout alone, and the check passes
+with every figure on its derivation. Its fault target raises one pin by 20 ps and is caught. With
+these figures and the scan enable repair, the top's hold cells fell from 6.88% to 5.86% of its
+cell area, the bus budgets' least margin rose from 9.3 ps to 37.6 ps, and the top's whole run of
+the release read setup +9.28 ps and hold +6.31 ps (77880fa: +6.24 and +5.08).
 
 What failed or went unchecked
 -----------------------------
 
-- The top fails the sign-off command's electrical check on the scan enable's slew (above).
+- The first candidate, 77880fa, failed the top's electrical check on the scan enable's slew
+  (above); b25e2b9 passes it.
 - ``advance`` and the FIFO read select keep their repair trees (123.9 um2 on 3fac466).
+- The finish partition's utilization, 64.45%, is 0.05 points under the band's upper end, after
+  the scan enable tree was built for slew.
+- The finish partition's release-bar run of b25e2b9 did not finish (``runs/release.rst``).
 - The direct RTL-to-RTL equivalence did not decide, as above.
 - The "new RTL only" build was not run through the sign-off command.

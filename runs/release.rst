@@ -1,10 +1,13 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 77880fa. ``make -j3 signoff THREADS=4`` ran on a clean checkout of it in a
-folder beside the project, so that the lock check compared the locked limits and testbench. It
-took 5,827 s and exited 2 at the top's sign-off run, which failed electrical, so ``make checks``
-did not run in that folder.
+Release 1.2 is commit b25e2b9. ``make -j3 signoff THREADS=4`` ran on a clean checkout of it in a
+folder beside the project, so that the lock check compared the locked limits and testbench. The
+build, the equivalence checks and both partitions' whole runs passed. The top's whole run was
+stopped by the kernel's out-of-memory killer after 1,523 s (its checks up to power had passed),
+while a CI trial and a release-bar run shared the machine. The same command
+(``signoff run signoff/hau_top.toml -j 4 --record``) then ran again on the same folder in 7,571 s,
+and ``make THREADS=4 checks`` after it.
 
 Verdicts
 --------
@@ -13,21 +16,24 @@ Verdicts
 
     SIGNOFF PASS hau_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS hau_finish: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL hau_top (not signed off): 27 passed; failed: electrical; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
-            fail slew/func/SS: 40 pins over; worst u_intake.entry_data[1][189]$_DFFE_PP_/SE 0.3273 ns (at most 0.32)
-            fail slew/shift/SS: 40 pins over; worst u_intake.entry_data[1][189]$_DFFE_PP_/SE 0.3273 ns (at most 0.32)
+    SIGNOFF OPEN hau_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
             fail drop/VDD: 3.8091 % (at most 2), 26.7 mV at u_bank2 (124.494, 79.497) [open: tool: ...]
             fail drop/VSS: 3.8694 % (at most 2), 27.1 mV at u_bank2 (124.494, 79.113) [open: tool: ...]
 
 Figures of the whole runs: bank setup +1.96 ps, hold +0.67 ps, 89.2 mW, drop 0.79%; finish
-partition setup +8.36 ps, hold +2.14 ps, 133.8 mW, drop 0.55%, utilization 64.21%; top setup +6.24 ps, hold
-+5.08 ps, 506.6 mW, cell area 3,294.8 um2. The top's static drop rows were tried again and read as
-in release 1.1.
+partition setup +8.65 ps, hold +2.45 ps, 133.8 mW, drop 0.56%, utilization 64.45%; top setup
++9.28 ps, hold +6.31 ps, 506.5 mW, cell area 3,236.7 um2. The top's
+static drop rows were tried again and read as in release 1.1.
 
-With the release bars, in their own output folders on the same checkout::
+With the release bars::
 
-    SIGNOFF PASS hau_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS hau_finish: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hau_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (77880fa, same bank layout bytes)
+
+The bank's release-bar run of b25e2b9 was stopped after 20 checks to free the machine for the
+top's run, since the release run of 77880fa had already judged the same bank layout with these
+bars. The finish partition's release-bar run of b25e2b9 had passed 20 checks (among them
+electrical, slack, ir and LVS) when it was stopped at the end of the session; mutants,
+gatesim, rtl and DRC had not run, so the finish partition is open with the release bars.
 
 The top was not run with the release bars, which allow nothing open.
 
@@ -41,30 +47,39 @@ In the same run, before the sign-off runs::
     eqcheck hau_top: equivalent
     verdict EQUIVALENT | registers paired 25558 | through an inversion 3277   (equivalence-frozen)
 
-``make checks`` ran in the main checkout on layouts with the same bytes (below)::
+``make checks`` in the same folder::
 
-    pass flat-timing      (setup +3.6 ps SS, hold +4.8 ps FF, both modes)
-    pass clock-tree       (insertion 567.6 ps SS, skew 79.9 ps SS and 50.7 ps FF)
-    pass cell-mix         (finish utilization 64.2%; hold cells 1.89%, 1.96%, 6.88%, 2.19% over the design)
+    pass flat-timing      (setup +3.7 ps SS, hold +5.0 ps FF, both modes)
+    pass clock-tree       (insertion 569.1 ps SS, skew 67.9 ps SS and 52.2 ps FF)
+    pass cell-mix         (finish utilization 64.4%; hold cells 1.89%, 1.95%, 5.86%, 2.12% over the design)
     pass four-state
     pass scan-shift
     pass latency
-    pass bus-budget       (every part within its budget, least margin 9.3 ps)
-    FAIL flow-budget      (four of twelve groups more than 10 ps off their derivation)
-    pass ir-budget        (2.03% VDD, 1.94% VSS, at most 3%)
+    pass bus-budget       (every part within its budget, least margin 37.6 ps)
+    pass flow-budget      (1,950 pins, every figure on its derivation)
+    pass ir-budget        (2.03% VDD, 1.95% VSS, at most 3%)
 
-The miss stands in ``signoff/pending`` and in ``runs/closure_1_2.rst``.
+``make checks`` took 402 s and exited 0.
 
 The same layouts
 ----------------
 
 Each level's final DEF from the release folder has the same bytes as the layouts that the main
 checkout built and judged (SHA-256 beginning 0e69c31d for the bank, unchanged since 85d348e,
-aa902e23 for the finish partition and 6974a578 for the top).
+ca099b58 for the finish partition and 0a1da378 for the top). The four bank instances are placed
+as in release 1.0, from the one master.
 
-An earlier release run of this version, on 0cdbc9c, stopped after 1,049 s at the finish
+The first candidate
+-------------------
+
+Release 1.2 was first cut at 77880fa. Its release run took 5,827 s and exited 2 at the top's
+whole run, which failed electrical on the scan enable (40 pins of ``u_intake.entry_data`` at
+327.3 ps against 320 ps at SS), and its flow budgets failed check-flow-budget. The bank and the
+finish partition passed, also with the release bars (finish setup +8.36 ps, hold +2.14 ps,
+utilization 64.21%). An earlier release run, on 0cdbc9c, stopped after 1,049 s at the finish
 partition's equivalence, whose routed netlist holds copies of clock gates that the RTL job could
-not pair (exit 2). 77880fa proves such a netlist through its placed netlist.
+not pair (exit 2); 77880fa proves such a netlist through its placed netlist. The causes and fixes
+are in ``runs/closure_1_2.rst``.
 
 Release 1.1
 ===========

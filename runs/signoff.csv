@@ -15,29 +15,29 @@ hau_bank,timed_endpoints,60722
 hau_bank,wire_length_um,763753
 hau_finish,bench_gathered_hits_per_kcycle,167
 hau_finish,bench_spread_hits_per_kcycle,667
-hau_finish,cell_area_um2,15839
+hau_finish,cell_area_um2,15903.5
 hau_finish,core_area_um2,27850.7
 hau_finish,die_area_um2,28748
 hau_finish,excepted_endpoints,0
 hau_finish,exceptions,2
-hau_finish,hold_slack_ns,0.002141
+hau_finish,hold_slack_ns,0.00245
 hau_finish,period_ns,0.68
-hau_finish,power_mw,133.805
-hau_finish,setup_slack_ns,0.00836
+hau_finish,power_mw,133.819
+hau_finish,setup_slack_ns,0.008653
 hau_finish,synth_cells,76202
 hau_finish,timed_endpoints,104696
-hau_finish,wire_length_um,652918
+hau_finish,wire_length_um,655151
 hau_top,bench_gathered_hits_per_kcycle,167
 hau_top,bench_spread_hits_per_kcycle,667
-hau_top,cell_area_um2,3294.76
+hau_top,cell_area_um2,3236.75
 hau_top,core_area_um2,188028
 hau_top,die_area_um2,188138
 hau_top,excepted_endpoints,0
 hau_top,exceptions,2
-hau_top,hold_slack_ns,0.005079
+hau_top,hold_slack_ns,0.006307
 hau_top,period_ns,0.68
-hau_top,power_mw,506.584
-hau_top,setup_slack_ns,0.006238
+hau_top,power_mw,506.522
+hau_top,setup_slack_ns,0.009277
 hau_top,synth_cells,15768
 hau_top,timed_endpoints,26014
-hau_top,wire_length_um,386898
+hau_top,wire_length_um,388405

@@ -16,11 +16,12 @@ The specification is `doc/plan.rst` with `doc/interface.rst`; the review table i
 
 ## Targets and results
 
-Release 1.2 is commit 77880fa. Its figures come from `make signoff` run on a clean checkout of
+Release 1.2 is commit b25e2b9. Its figures come from `make signoff` run on a clean checkout of
 that commit beside the project (`runs/release.rst`): every level rebuilt to GDS, the equivalence
 checks, the sign-off command's whole run of each level and the project's own checks (`make
-checks`). Later commits change documents only. Releases 1.1 (3fac466) and 1.0 (9f26443) stay
-buildable from their commits.
+checks`). Later commits change documents only. The first candidate of release 1.2, 77880fa, failed
+the top's electrical check. Releases 1.1 (3fac466) and 1.0 (9f26443) stay buildable from their
+commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,20 +31,20 @@ buildable from their commits.
 | fill port to far segment SRAM write | at most 5 cycles | 3 | `make latency` |
 | bank result register to finish input | at most 4 cycles | 2 | `make latency` |
 | bus latencies of the bus plan | as planned | all 21 as planned | `make latency` |
-| bus budgets (the top's share 430 ps on its own hops) | 230 / 200 / 230 ps | every part within, least margin 9.3 ps (park lane B, top's share) | `make checks` |
+| bus budgets (the top's share 430 ps on its own hops) | 230 / 200 / 230 ps | every part within, least margin 37.6 ps (result of u_bank0 into the finish partition, channel) | `make checks` |
 | outline, bank / finish / top | 32,000 / 28,900 / 189,100 um2 | 31,838 / 28,748 / 188,138 um2 | whole runs |
 | setup / hold, bank | 0 / 0 | +1.96 / +0.67 ps | bank whole run |
-| setup / hold, finish | 0 / 0 | +8.36 / +2.14 ps | finish whole run |
-| setup / hold, top (partitions by their views) | 0 / 0 | +6.24 / +5.08 ps | top whole run |
-| flat timing, both levels, SS and FF, both modes | 0 / 0 | setup +3.6 ps SS, hold +4.8 ps FF | `make checks` |
-| clock insertion from the corner pin | at most 650 ps | 567.6 ps SS, 390.3 ps FF | `make checks` |
-| skew across both levels | at most 120 ps | 79.9 ps SS, 50.7 ps FF | `make checks` |
-| hold cells | under 7% of cell area | bank 1.89%, finish 1.96%, top 6.88%, whole design 2.19% | `make checks` |
-| SLVT share | at most 35% of cells | bank 17.6%, finish 14.7%, top 11.6% | `make checks` |
-| utilization after routing | bank 62%, finish 64% (within a point) | 61.8%, 64.2% (release 1.1: 65.035%) | `make checks` |
-| static IR drop | 1.0% a partition, 2.0% the top | bank 0.79%, finish 0.55%, top 3.81% VDD, 3.87% VSS at the partitions' centre nodes | whole runs |
-| drop from bump to cell (own check in place of the top's figure) | at most 3% | 2.03% VDD, 1.94% VSS | `make checks` |
-| power, workload | no limit | bank 89.2 mW, finish 133.8 mW, whole design 506.6 mW | whole runs |
+| setup / hold, finish | 0 / 0 | +8.65 / +2.45 ps | finish whole run |
+| setup / hold, top (partitions by their views) | 0 / 0 | +9.28 / +6.31 ps | top whole run |
+| flat timing, both levels, SS and FF, both modes | 0 / 0 | setup +3.7 ps SS, hold +5.0 ps FF | `make checks` |
+| clock insertion from the corner pin | at most 650 ps | 569.1 ps SS, 395.5 ps FF | `make checks` |
+| skew across both levels | at most 120 ps | 67.9 ps SS, 52.2 ps FF | `make checks` |
+| hold cells | under 7% of cell area | bank 1.89%, finish 1.95%, top 5.86%, whole design 2.12% | `make checks` |
+| SLVT share | at most 35% of cells | bank 17.6%, finish 14.7%, top 12.5% | `make checks` |
+| utilization after routing | bank 62%, finish 64% (within a point; the issue's band 63.0% to 64.5%) | 61.8%, 64.45% (release 1.1: 65.035%) | whole runs |
+| static IR drop | 1.0% a partition, 2.0% the top | bank 0.79%, finish 0.56%, top 3.81% VDD, 3.87% VSS at the partitions' centre nodes | whole runs |
+| drop from bump to cell (own check in place of the top's figure) | at most 3% | 2.03% VDD, 1.95% VSS | `make checks` |
+| power, workload | no limit | bank 89.2 mW, finish 133.8 mW, whole design 506.5 mW | whole runs |
 | mutants, all / control | 26 of 30 / 14 of 20 | bank 96.7% / 100%, finish 90% / 100%, top 100% / 85% | whole runs, `runs/mutants.rst` |
 | coverage, lines and branches | 90% | 100% at every level | whole runs |
 | scan chains | at most 2,000 flops each | bank 873, finish 1,594, top 846; shift passes | `make checks` |
@@ -51,16 +52,17 @@ buildable from their commits.
 
 ## Status
 
-**Dinajpur-HAU 1.2 is not signed off.** In the release run of 77880fa: `SIGNOFF PASS hau_bank`
-and `SIGNOFF PASS hau_finish`, also with the release bars (`signoff run --release`). `SIGNOFF FAIL hau_top`: 27 checks pass,
-the static drop rows stand open as a fault of the command's model, and electrical fails on the
-scan enable of 40 of the top's flops at SS, 327.3 ps against 320 ps (below). In `make checks`, run
-on byte-identical layouts in the main checkout, every own check passes but check-flow-budget, whose
-derivation of the top's flow budgets does not settle (below). The finish partition's utilization is 64.2%, in the band
-(release 1.1: 65.035%). The RTL was frozen at 58322e1. Release 1.2 changes one file after the
-freeze, `rtl/hau_finish_delay.sv` (10f36ae), for area: the carried fields store alternating
-polarity, and `make equivalence-frozen` proves the finish partition equal to the frozen RTL's,
-register by register, 3,277 registers through an inversion.
+**Dinajpur-HAU 1.2 is not signed off.** In the release run of b25e2b9: `SIGNOFF PASS hau_bank`
+and `SIGNOFF PASS hau_finish`, and `SIGNOFF OPEN hau_top` on the two static drop rows alone, which stand open as a fault of the
+command's model (below). With the release bars (`signoff run --release`)
+the bank passed in the release run of 77880fa, whose bank layout has the same bytes; the finish
+partition's release-bar run on b25e2b9 had passed 20 checks when it was stopped at the end of the
+session, with mutants, gatesim, rtl and DRC still to run, so it is open. Every own check of `make checks` passes on the same layouts. The finish partition's
+utilization is 64.45%, in the band of 63.0% to 64.5% (release 1.1: 65.035%). The RTL was frozen at
+58322e1. Release 1.2 changes one file after the freeze, `rtl/hau_finish_delay.sv` (10f36ae), for
+area: the carried fields store alternating polarity, and `make equivalence-frozen` proves the
+finish partition equal to the frozen RTL's, register by register, 3,277 registers through an
+inversion.
 
 Closed:
 
@@ -74,31 +76,32 @@ Closed:
   no router marker; equivalence of the routed netlists with the RTL (the finish partition's through
   its placed netlist, since the routed one holds copies of clock gates), and of the finish
   partition with the frozen RTL's.
-- `SIGNOFF PASS` at the bank and the finish partition, within the outline goals, also with the
-  release bars (29 checks each).
+- `SIGNOFF PASS` at the bank and the finish partition, within the outline goals; the bank also
+  with the release bars (29 checks).
 - Own checks: flat timing of both levels in both modes at SS and FF, insertion and skew, hold
   cells (every level and the whole design), SLVT share, utilization, four-state simulation, scan
   shift, latencies, bus budgets with the top's 430 ps share on its own hops, and the static drop
   from bump to cell.
 - Finish partition area (release 1.2, `runs/closure_1_2.rst`): carried fields without an
   inverter per bit, clock gates split into copies so that neighbouring stages share the tree, the
-  scan enable tree built once on the routed database; 65.035% to 64.2%.
+  scan enable tree built once on the routed database; 65.035% to 64.45%.
+- The scan enable's slew at the top: the ECO's slew repairs now see `scan_en`, which both modes
+  hold by case analysis (d532a17). The first candidate of release 1.2 (77880fa) failed the top's
+  electrical check there, 327.3 ps against 320 ps.
+- The top's flow budgets, one figure per partition pin from the bank's own sides, written by
+  `make flow-budgets` and held to their derivation by check-flow-budget (b25e2b9).
 
-Open (the drop rows and check-flow-budget stand in `signoff/pending` with their figures and causes):
+Open (the drop rows stand in `signoff/pending` with their figures and causes):
 
-- Top static drop: 3.81% on VDD and 3.87% on VSS against 2.0%, at the partitions' centre nodes. The sign-off command
-  loads each partition as one sink per supply pin stripe at its centre column, and most of the
-  drop lies on the last microns of pin and on the M8 that carries the lumped column
-  (`runs/closure.rst`), so the rows start with `tool:`. The project's own check stands in: from
-  the bumps to the worst cell of any partition, 2.03% VDD, 1.94% VSS, against 3%.
-- Top electrical: the scan enable reaches 40 flops of `u_intake.entry_data` with a slew of
-  327.3 ps at SS, against 320 ps, in the release run; the flow's own reports met the limit. Slew
-  repair with a 10% margin in the top's ECO stage was tried and changed nothing (its estimate saw
-  no miss), so the fix is open. The release run stopped there, before `make checks`.
-- check-flow-budget fails on four of twelve groups. The top's flow budgets are derived from the
-  bus budget check's worst path of each hop, and where a figure does not bind that path moves to
-  another bit at each build of the top: two derivations in a row moved four figures by 11 to 38 ps
-  and then four others by 17 to 85 ps (`runs/closure_1_2.rst`). The bus budgets themselves pass.
+- Top static drop: 3.81% on VDD and 3.87% on VSS against 2.0%, at the partitions' centre nodes,
+  tried again in the release run with the same result. The sign-off command loads each partition
+  as one sink per supply pin stripe at its centre column, and most of the drop lies on the last
+  microns of pin and on the M8 that carries the lumped column (`runs/closure.rst`), so the rows
+  start with `tool:`. The project's own check stands in: from the bumps to the worst cell of any
+  partition, 2.03% VDD, 1.95% VSS, against 3%.
+- The finish partition with the release bars: its run on b25e2b9 passed 20 checks and was stopped
+  at the end of the session before mutants, gatesim, rtl and DRC.
+- The finish partition's utilization, 64.45%, is 0.05 points under the band's upper end of 64.5%.
 - The FIFO read select and the pipeline's `advance` keep their repair trees (124 um2 on 3fac466);
   a copy of their registers per data slice was not tried.
 - The sign-off command's DRC ran on a sample of each die's windows (389 of 1,944 at the top) and
@@ -113,8 +116,9 @@ full size: every level through detailed routing, GDS and its views, with `signof
 every level, the floorplan and scan check (and its planted-fault test), the sign-off command's
 macro, grid, routing, parasitics and slack checks on each routed level, where any miss that
 `signoff/pending` does not list fails, and equivalence of the routed netlists with the RTL. A CI trial
-(`.ci/run` on a clean checkout of 77880fa, empty HOME) passed in 1,802 s, at a lower priority
-beside the release run's top sign-off run, so the figure is an upper bound. `make checks` runs the project's own checks; `make signoff`
+(`.ci/run` on a clean checkout of b25e2b9, empty HOME) passed in 3,224 s, at a lower priority
+beside the release run's sign-off runs, so the figure is an upper bound. CI at the stop that
+landed f8fa67f (the files of 77880fa) took 1,457 s. `make checks` runs the project's own checks; `make signoff`
 rebuilds every level to GDS and runs the sign-off command in full, then the own checks.
 
 The project needs the installed `signoff` command (the project's sign-off), the team's synthesis,
