@@ -49,4 +49,6 @@ hau_top, per-pin budget b25e2b9 final        +8.6      0         +7.0      4    
 hau_bank, release 1.2   b25e2b9 sign-off     +2.0      0         +0.7      0        0       9,808 um2    ``release.rst``
 hau_finish, release 1.2 b25e2b9 sign-off     +8.7      0         +2.5      0        0       15,904 um2   ``closure_1_2.rst``
 hau_top, release 1.2    b25e2b9 sign-off     +9.3      0         +6.3      0        0       3,237 um2    ``release.rst``
+hau_bank, 1.2 bars      b25e2b9 sign-off     +2.0      0         +0.7      0        0       9,808 um2    ``release.rst``
+hau_finish, 1.2 bars    b25e2b9 sign-off     +8.7      0         +2.5      0        0       15,904 um2   ``release.rst``
 ======================= ======= ============ ========= ========= ========= ======== ======= ============ ============================

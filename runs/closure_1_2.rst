@@ -203,6 +203,5 @@ What failed or went unchecked
 - ``advance`` and the FIFO read select keep their repair trees (123.9 um2 on 3fac466).
 - The finish partition's utilization, 64.45%, is 0.05 points under the band's upper end, after
   the scan enable tree was built for slew.
-- The finish partition's release-bar run of b25e2b9 did not finish (``runs/release.rst``).
 - The direct RTL-to-RTL equivalence did not decide, as above.
 - The "new RTL only" build was not run through the sign-off command.

@@ -25,15 +25,22 @@ partition setup +8.65 ps, hold +2.45 ps, 133.8 mW, drop 0.56%, utilization 64.45
 +9.28 ps, hold +6.31 ps, 506.5 mW, cell area 3,236.7 um2. The top's
 static drop rows were tried again and read as in release 1.1.
 
-With the release bars::
+With the release bars, ``signoff run signoff/LEVEL.toml --release -j 6 --out
+build/signoff/release-LEVEL`` on the same checkout of b25e2b9 and its layouts, the two runs side by
+side in a later session (bank 4,059 s, finish partition 4,472 s)::
 
-    SIGNOFF PASS hau_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (77880fa, same bank layout bytes)
+    SIGNOFF PASS hau_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hau_finish: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  mutants      2 of 2 items passed   (bank 96.7% all, 100% control; finish 90% all, 100% control)
+    PASS  slack        36 of 36 items passed (bank +1.96 / +0.67 ps; finish +8.65 / +2.45 ps)
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  rtl          (bank 6 of 6, finish 7 of 7 items passed)
 
-The bank's release-bar run of b25e2b9 was stopped after 20 checks to free the machine for the
-top's run, since the release run of 77880fa had already judged the same bank layout with these
-bars. The finish partition's release-bar run of b25e2b9 had passed 20 checks (among them
-electrical, slack, ir and LVS) when it was stopped at the end of the session; mutants,
-gatesim, rtl and DRC had not run, so the finish partition is open with the release bars.
+Both reports list no check as not run, and their figures equal those of the whole runs above
+(finish utilization 64.446%, 133.8 mW, drop 0.556%). A first attempt at the finish partition's
+release-bar run, in the session of the release, had passed 20 checks when the session ended; the
+bank's was stopped after 20 checks to free the machine for the top's whole run.
 
 The top was not run with the release bars, which allow nothing open.
 

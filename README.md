@@ -54,10 +54,9 @@ commits.
 
 **Dinajpur-HAU 1.2 is not signed off.** In the release run of b25e2b9: `SIGNOFF PASS hau_bank`
 and `SIGNOFF PASS hau_finish`, and `SIGNOFF OPEN hau_top` on the two static drop rows alone, which stand open as a fault of the
-command's model (below). With the release bars (`signoff run --release`)
-the bank passed in the release run of 77880fa, whose bank layout has the same bytes; the finish
-partition's release-bar run on b25e2b9 had passed 20 checks when it was stopped at the end of the
-session, with mutants, gatesim, rtl and DRC still to run, so it is open. Every own check of `make checks` passes on the same layouts. The finish partition's
+command's model (below). With the release bars (`signoff run --release`) on the same checkout
+and layouts, `SIGNOFF PASS hau_bank` and `SIGNOFF PASS hau_finish`, 29 checks each, none left
+unrun. Every own check of `make checks` passes on the same layouts. The finish partition's
 utilization is 64.45%, in the band of 63.0% to 64.5% (release 1.1: 65.035%). The RTL was frozen at
 58322e1. Release 1.2 changes one file after the freeze, `rtl/hau_finish_delay.sv` (10f36ae), for
 area: the carried fields store alternating polarity, and `make equivalence-frozen` proves the
@@ -76,8 +75,8 @@ Closed:
   no router marker; equivalence of the routed netlists with the RTL (the finish partition's through
   its placed netlist, since the routed one holds copies of clock gates), and of the finish
   partition with the frozen RTL's.
-- `SIGNOFF PASS` at the bank and the finish partition, within the outline goals; the bank also
-  with the release bars (29 checks).
+- `SIGNOFF PASS` at the bank and the finish partition, within the outline goals, also with the
+  release bars (29 checks each, on b25e2b9).
 - Own checks: flat timing of both levels in both modes at SS and FF, insertion and skew, hold
   cells (every level and the whole design), SLVT share, utilization, four-state simulation, scan
   shift, latencies, bus budgets with the top's 430 ps share on its own hops, and the static drop
@@ -99,8 +98,7 @@ Open (the drop rows stand in `signoff/pending` with their figures and causes):
   microns of pin and on the M8 that carries the lumped column (`runs/closure.rst`), so the rows
   start with `tool:`. The project's own check stands in: from the bumps to the worst cell of any
   partition, 2.03% VDD, 1.95% VSS, against 3%.
-- The finish partition with the release bars: its run on b25e2b9 passed 20 checks and was stopped
-  at the end of the session before mutants, gatesim, rtl and DRC.
+  The top was not run with the release bars, which allow nothing open.
 - The finish partition's utilization, 64.45%, is 0.05 points under the band's upper end of 64.5%.
 - The FIFO read select and the pipeline's `advance` keep their repair trees (124 um2 on 3fac466);
   a copy of their registers per data slice was not tried.
@@ -115,10 +113,10 @@ every level, coverage included, then the model and unit checks, the latency benc
 full size: every level through detailed routing, GDS and its views, with `signoff run --early` at
 every level, the floorplan and scan check (and its planted-fault test), the sign-off command's
 macro, grid, routing, parasitics and slack checks on each routed level, where any miss that
-`signoff/pending` does not list fails, and equivalence of the routed netlists with the RTL. A CI trial
-(`.ci/run` on a clean checkout of b25e2b9, empty HOME) passed in 3,224 s, at a lower priority
-beside the release run's sign-off runs, so the figure is an upper bound. CI at the stop that
-landed f8fa67f (the files of 77880fa) took 1,457 s. `make checks` runs the project's own checks; `make signoff`
+`signoff/pending` does not list fails, and equivalence of the routed netlists with the RTL. CI at the stop
+that landed 26a8759 (the files of b25e2b9; later commits change documents only) passed in 2,220 s.
+A CI trial on a clean checkout of b25e2b9 with an empty HOME had passed in 3,224 s, at a lower
+priority beside the release run's sign-off runs. `make checks` runs the project's own checks; `make signoff`
 rebuilds every level to GDS and runs the sign-off command in full, then the own checks.
 
 The project needs the installed `signoff` command (the project's sign-off), the team's synthesis,
