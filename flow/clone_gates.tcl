@@ -1,13 +1,3 @@
-# CLOCK GATE CLONES
-# A clock gate that feeds a whole pipeline stage parts from its neighbours at the root of the
-# tree, so a register-to-register hop between two stages runs on clock paths that share nothing
-# below the root. The timing derates then take 20 to 30 ps of hold from each such hop, and hold
-# repair padded almost every bit of the carried fields. Each large gate is split here into
-# copies of the same cell, one for every group of at most clone_gate_sinks nearby registers, so
-# that the tree builder treats the copies as sinks and the copies for the same bits of two
-# neighbouring stages share the tree down to one leaf. Only the gates that clone_gate_names
-# matches are split.
-
 proc split_sinks {sinks groups} {
   if {$groups <= 1} {
     return [list $sinks]
@@ -45,6 +35,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A gate that feeds a whole pipeline stage left the hops between two stages on clock paths that
+# shared nothing below the root, and the derates took 20 to 30 ps of hold from each. Each such gate
+# becomes copies of the same cell, one for every group of at most clone_gate_sinks nearby
+# registers, so that the copies for the same bits of neighbouring stages share the tree to a leaf.
 set clones 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
