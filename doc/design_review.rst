@@ -8,6 +8,10 @@ the testbench run, the model or the flow step that shows the fix works, and the 
 the state of the design as built. Bench runs named as passing pass on the RTL. No recorded run covers
 the netlists yet.
 
+Findings E1 to E7 were raised against the release 1.3 change, which makes configuration opcode 3 a
+one-line invalidate, before the change was made. Their fixes are in the interface specification,
+the change's patch and its sign-off configurations.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 26 18 14
@@ -153,6 +157,84 @@ the netlists yet.
        partitions' constraints carry the budget as input and output delays.
      - partition constraints, flat timing across levels
      - The constraints are in place. Flat timing is open until the top is routed.
+   * - E1
+     - The release 1.2 cases ``config``, ``lanes``, ``random_1`` and ``random_2`` send opcode 3 with
+       invalidate bits set in 1, 4, 3 and 3 lane-0 records. After the change each of them clears a
+       line, and the release 1.2 testbench's check that a resident line sends no request fails when
+       the cleared line is hit again. ``random_2`` passes only because its cleared strand is not hit
+       again.
+     - serious
+     - None in the design, because this is the specification's change. The release 1.2 testbench
+       and cases stay as they are, and the change's testbench, reference model and cases are a patch
+       on a copy. The interface specification (section Registers) gives the new meaning of opcode 3
+       and says that padding with it now causes refetches.
+     - ``make eco-locked-runs``, which runs the 11 release 1.2 runs once on the ECO's netlist, with
+       the failures and their cause in the release 1.3 ECO record, and the patched ``config`` and
+       random runs
+     - Open until the ECO's netlist is simulated.
+   * - E2
+     - The bank pipeline model has one bank and one index per kind, with two ids on index 0. A
+       one-line invalidate there is the same transition as opcode 2, so clear-all, the wrong index and
+       the wrong bank all pass.
+     - serious
+     - The model gets two indices per kind, a resident line at the index that is not invalidated
+       with an invariant that it stays valid, and a bank-select input. With the one-line rule
+       replaced by clear-all it must give a counterexample, which becomes a case of the patched
+       testbench.
+     - ``make eco-model``, in which the clear-all variant must fail
+     - Open until the model is run.
+   * - E3
+     - ``make equivalence`` proves the routed database against the frozen RTL, and its second step
+       pairs the routed netlist with release 1.2's placed netlist. Neither proves the ECO's netlist,
+       and both fail at the valid bits whatever RTL is given.
+     - serious
+     - A separate proof takes the ECO's routed netlist against the patched RTL, with the ECO's own
+       intermediate netlist where the clock gate copies need one. The same proof against the frozen
+       RTL must fail at the valid bits alone, and ``make signoff`` does not run it as a passing
+       check.
+     - ``make eco-equivalence`` and ``make eco-equivalence-frozen``, both in the release 1.3 ECO
+       record
+     - Open until the ECO's netlist is proved.
+   * - E4
+     - Every stage stamp of the top hashes the partitions' abstract views. The new LEF and Liberty
+       of the bank after the ECO would rerun the top from its floorplan and change its placement and
+       repair, and the top's [frozen] table would fail.
+     - serious
+     - The top's ECO starts from release 1.2's routed top database, outside those stamps. It merges
+       the GDS again with the bank after the ECO, and the sign-off command extracts and times the top
+       again against that bank's views.
+     - ``make eco-top``, then the top's ECO sign-off with its [frozen] table
+     - Open until the top's ECO is run.
+   * - E5
+     - At the top the sign-off command simulates the bank as its RTL, and the levels check needs the
+       bank's run to pass on the same GDS and RTL. The top's design file names the frozen RTL, so the
+       levels check fails against the bank after the ECO.
+     - serious
+     - The top's ECO sign-off configuration names a design file with the patched RTL copy and the
+       patched testbench. Its bank macro points at the views, GDS and sign-off report of the bank
+       after the ECO.
+     - the top's ECO sign-off configuration, levels check
+     - Open until the top's ECO sign-off is run.
+   * - E6
+     - A top [frozen] table that holds the netlist and base layers fails on any top cell that a
+       timing repair adds or resizes. Without the top's signal layers in the table, a reroute of the
+       top goes unseen.
+     - serious
+     - The top's [frozen] table holds ports, pins, pin order, outline, netlist, placement, base
+       layers, clock tree and the top's signal layers. If the top needs a repair, it is a top ECO
+       script, logic replaces netlist and base layers, and the new cells are named under except.
+     - the [frozen] table of the top's ECO sign-off configuration
+     - Open until the top's ECO sign-off is run.
+   * - E7
+     - The routed bank is filled. Placing the new cells removes fillers, and the final fill adds them
+       back, with antenna diodes and hold cells, all counted in ``cells_added``.
+     - minor
+     - The goals of the bank's ECO configuration are set before its first layout run:
+       ``cells_moved`` 0, logic cells added at most the patch cones' synthesized cell count plus a
+       stated allowance for repair, with fillers and diodes counted apart, and ``nets_rerouted``
+       reported. Fillers removed to place the new cells go under except with the reason.
+     - the goals of the bank's ECO sign-off configuration
+     - Open until the bank's ECO sign-off is run.
 
 Model counterexamples
 ---------------------

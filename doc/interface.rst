@@ -81,10 +81,15 @@ The bits above 47 are ignored.
 field           bits       description
 ==============  =========  ==============================================================
 kind            0          1
-opcode          2:1        0 segment base, 1 attribute base, 2 invalidate, 3 no effect
-inv_seg         3          opcode 2: clear the segment valid bits
-inv_attr        4          opcode 2: clear the attribute valid bits
-base            47:5       opcodes 0 and 1: new line address base (43 bits)
+opcode          2:1        0 segment base, 1 attribute base, 2 invalidate, 3 invalidate one
+                           line (release 1.3)
+inv_seg         3          opcode 2: clear the segment valid bits, opcode 3: clear one
+                           segment line
+inv_attr        4          opcode 2: clear the attribute valid bits, opcode 3: clear one
+                           attribute line
+base            47:5       opcodes 0 and 1: new line address base (43 bits), opcode 3: the
+                           ids of the lines (``base[31:0]`` as a ``seg_id``, ``base[26:0]``
+                           as a ``strand_id``)
 ==============  =========  ==============================================================
 
 Line request ``req_data`` (48 bits) and ``fill_id`` (5 bits):
@@ -128,13 +133,38 @@ register           width  reset  description
 =================  =====  =====  ===========================================================
 segment base       43     0      written by opcode 0, which also clears the segment valid bits
 attribute base     43     0      written by opcode 1, which also clears the attribute valid bits
-segment valid      256    0      one per segment line index (``seg_id[9:2]``)
-attribute valid    64     0      one per attribute line index (``strand_id[5:0]``)
+segment valid      256    0      one per segment line index (``seg_id[9:2]``), set by a fill,
+                                 all cleared by opcodes 0 and 2, one cleared by opcode 3
+attribute valid    64     0      one per attribute line index (``strand_id[5:0]``), set by a
+                                 fill, all cleared by opcodes 1 and 2, one cleared by opcode 3
 =================  =====  =====  ===========================================================
 
 The caches are direct mapped. A segment line is held at index ``seg_id[9:2]`` with tag
 ``seg_id[31:10]``, and an attribute line at index ``strand_id[5:0]`` with tag ``strand_id[26:6]``. A tag
 word whose parity is wrong reads as a miss.
+
+One-line invalidate (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3: configuration opcode 3 invalidates one line. The bits ``inv_seg`` and ``inv_attr``
+select the kinds, and the base field holds the ids.
+
+* With ``inv_seg`` set, the bank whose ``bank_id`` equals ``base[1:0]`` clears its segment valid bit
+  at index ``base[9:2]``. These are the bank and index of the segment whose ``seg_id`` is
+  ``base[31:0]``.
+* With ``inv_attr`` set, every bank clears its attribute valid bit at index ``base[5:0]``, the index
+  of the strand whose ``strand_id`` is ``base[26:0]``. Any bank can hold a strand's line, so the
+  clear goes to all four.
+* With both bits set, both lines are cleared. With neither set, opcode 3 has no effect.
+* Opcode 3 leaves both bases unchanged.
+
+The bit is cleared whatever line the index holds. The tags sit in the SRAMs and the valid bits are
+flops, so the invalidate makes no tag compare. A line of another id at the same index is dropped as
+well and is fetched again on its next hit.
+
+Release 1.2 implements opcode 3 as no effect, whatever its bits. Software that sends opcode 3 with
+``inv_seg`` or ``inv_attr`` set as padding, as some of the release 1.2 testbench cases do, now
+causes refetches, never a wrong result.
 
 Result computation
 ------------------
@@ -306,6 +336,11 @@ A configuration against hits and misses in flight
    base and no later hit merges into a line requested before an invalidate. The order of results is
    free.
 
+   Release 1.3: a one-line invalidate (opcode 3) is ordered like every configuration. It waits at the
+   head of the hit queue until the bank's lookups, miss queue and MSHRs are empty, and its valid bits
+   are cleared at the edge on which it leaves. No fill can set a valid bit at that edge, and no later
+   hit merges into a request made before the invalidate.
+
 A lane-1 hit beside a lane-0 configuration
    Both are accepted in the same cycle. The configuration comes first in intake order, so the hit uses
    the new setting. A configuration on lane 1 is accepted and dropped.
@@ -385,3 +420,16 @@ With the fixed line content an invalidate changes no result, so the ``config`` r
 invalidate by its requests: a hit after an invalidate on a line that was valid must send a new
 request. A separate latency testbench probes inside the design and measures the three fixed
 latencies of the specification.
+
+Release 1.3 keeps the release 1.2 testbench and cases as they are. The testbench, reference model and
+case generator of release 1.3 are a patched copy, and the copy's cases are written by the patched
+generator. The patched testbench tracks the valid bits per bank, kind and index. Its directed
+records check, by the requests that the L1 model sees, that:
+
+* a hit after a one-line invalidate of a resident line sends a new request,
+* a resident line at another index sends none,
+* a resident segment line at the same index in another bank sends none,
+* an attribute invalidate forces a new request in every bank that held the index,
+* opcode 3 with neither bit set changes nothing.
+
+The patched random runs send opcode 3 with both bits set and with each alone.
