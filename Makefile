@@ -289,7 +289,8 @@ layout-check: $(addprefix layout-check-,$(LEVELS))
 # them. A partition's run stays in its default folder, where the top's run reads its power and
 # views: a top run made while those folders were empty loaded the partitions with 0 W and said
 # nothing, so the top's run does not start without both reports. Each run writes its figures to
-# runs/signoff.csv, and the own checks follow on the same layouts.
+# runs/signoff.csv, and the own checks follow on the same layouts. make signoff judges release
+# 1.3, whose ECO'd bank has targets of its own in eco/eco.mk; release 1.2's levels keep theirs.
 SIGNOFF_JOBS ?= 6
 define signoff_level
 signoff-$(1): views-$(1)
@@ -303,9 +304,9 @@ signoff-partitions: $(addprefix signoff-,$(PARTITIONS))
 	    test -s $(B)/signoff/$$partition/$$file || { echo "signoff: no $$file in the run of $$partition"; exit 1; }; \
 	  done; \
 	done
-signoff: model-checks check-floorplan equivalence equivalence-frozen
-	$(MAKE) -j2 signoff-hau_top
-	$(MAKE) checks
+signoff: model-checks check-floorplan equivalence equivalence-frozen eco-model eco-equivalence eco-equivalence-frozen
+	$(MAKE) -j2 signoff-hau_top-eco
+	$(MAKE) eco-checks
 
 .PHONY: ci ci-flow function model-checks layout-check signoff signoff-partitions
 model-checks: model-test cases-check unit latency
@@ -315,3 +316,6 @@ ci:
 	$(MAKE) -j3 function
 	$(MAKE) -j3 ci-flow
 ci-flow: model-checks early check-floorplan check-floorplan-fault views layout-check equivalence
+
+# RELEASE 1.3 ECO
+include eco/eco.mk
