@@ -162,3 +162,58 @@ endef
 # Testbench, latency bench and unit checks are compiled by the simulator's Verilator-compatible
 # front end, with Verilator's options.
 SIM_VERILATE := poppy verilate
+
+# EQUIVALENCE OF AN ECO (eqcheck)
+# $(call run_equivalence_eco,LEVEL,BUILD,WORK,RTL): the routed netlist of BUILD against a
+# reference built from the RTL files, in WORK, with the hints of BUILD's synthesis.
+define run_equivalence_eco
+set -e; work=$$(readlink -f $(3)); rm -rf $$work; mkdir -p $$work/in; \
+$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)) $(addprefix -G ,$(synth_params_$(1))) \
+  --remove-port scan_out -o $$work/in/reference.v --findings $$work/in/findings.txt $(4) > $$work/ref.log 2>&1; \
+FLOW_BUILD=$(2) FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_PARTITIONS= EQUIV_STAGE=final EQUIV_NETLIST=$$work/in/netlist.v \
+  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) -log $$work/netlist.log flow/equivalence_netlist.tcl > /dev/null; \
+! grep -q '_clone[0-9]' $$work/in/netlist.v || { echo "$@: the netlist holds copies of clock gates, which this proof can't pair"; exit 1; }; \
+cp -r $(2)/synth/stages $$work/in/stages; \
+printf '%s\n' \
+  "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+  "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
+  "liberty_files: [$$(echo $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]" \
+  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk']" \
+  "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: $(EQUIV_WALL)" "threads: $(THREADS)" \
+  "report_json: report.json" "log_file: eqcheck.log" > $$work/job.yaml; \
+cd $$work; status=0; $(EQUIV_TOOL) --config job.yaml > run.txt 2>&1 || status=$$?; \
+verdict=$$(sed -n 's/.*\[eqcheck\] \(Verdict: .*\)/\1/p' run.txt | tail -1 | cut -c1-160); \
+echo "$${verdict:-$@: no verdict line in $$work/run.txt}"; \
+if [ $$status -eq 0 ] && grep -q '\[eqcheck\] Verdict: EQUIVALENT' run.txt; then echo "$@: equivalent"; \
+else echo "$@: exit $$status, not proved"; exit 1; fi
+endef
+
+# $(call run_equivalence_eco_frozen,LEVEL,BUILD,START,WORK,REGISTERS): the routed netlist of BUILD
+# against the routed netlist of the release in START, which make equivalence proves equal to the
+# frozen RTL, registers paired. The proof must fail, at registers that REGISTERS (patterns) name
+# alone: every difference listed lies there, and once those registers' data inputs are cut in both
+# netlists the proof passes.
+define run_equivalence_eco_frozen
+set -e; work=$$(readlink -f $(4)); rm -rf $$work; mkdir -p $$work/whole/in $$work/cut/in; \
+FLOW_BUILD=$(3) FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_PARTITIONS= EQUIV_STAGE=final EQUIV_NETLIST=$$work/whole/in/golden.v \
+  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) -log $$work/golden.log flow/equivalence_netlist.tcl > /dev/null; \
+FLOW_BUILD=$(2) FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_PARTITIONS= EQUIV_STAGE=final EQUIV_NETLIST=$$work/whole/in/candidate.v \
+  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) -log $$work/candidate.log flow/equivalence_netlist.tcl > /dev/null; \
+for design in golden candidate; do \
+  python3 eco/cut_registers.py $$work/whole/in/$$design.v $$work/cut/in/$$design.v $(5) || exit 1; \
+done; \
+for run in whole cut; do \
+  printf '%s\n' \
+    "input_paths: ['in/golden.v', 'in/candidate.v']" "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
+    "liberty_files: [$$(echo $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]" \
+    "registers: paired" "controls: plain" "clock: ['clk']" "constants: {scan_en: 0}" \
+    "budget_wall_s: $(EQUIV_WALL)" "threads: $(THREADS)" "report_json: report.json" "log_file: eqcheck.log" > $$work/$$run/job.yaml; \
+  status=0; (cd $$work/$$run && $(EQUIV_TOOL) --config job.yaml > run.txt 2>&1) || status=$$?; \
+  echo "$$run: exit $$status, $$(sed -n 's/.*\[eqcheck\] \(Verdict: .*\)/\1/p' $$work/$$run/run.txt | tail -1 | cut -c1-120)"; \
+  echo $$status > $$work/$$run/status; \
+done; \
+[ $$(cat $$work/whole/status) -eq 1 ] || { echo "$@: the whole proof did not fail"; exit 1; }; \
+$(PYTHON_EXE) tools/equivalence_differences.py $$work/whole/report.json $(5); \
+[ $$(cat $$work/cut/status) -eq 0 ] || { echo "$@: with those registers cut the proof did not pass"; exit 1; }; \
+echo "$@: the proof fails at $(5) and nowhere else"
+endef
