@@ -8,17 +8,18 @@
 +  HIT_INDEX: 0;              -- the index of the hits' lines, and the one that opcode 3 names
 +  RESIDENT_INDEX: 1;         -- holds a line from the start that no hit reads
 +  RESIDENT_ID: IDS;
-+  BANK: 0;                   -- bank_id of the modelled bank
++  BANK: 0;                   -- bank_id of the modelled bank, and 1 stands for every other bank
    MSHRS: 2;                  -- per kind
    MISS_QUEUE_DEPTH: 2;
    READY_DEPTH: 2;
-@@ -12,14 +17,20 @@
+@@ -12,14 +17,21 @@
    CONFIG_WAITS: true;        -- a configuration leaves the queue only with L1, L2, miss queue empty and MSHRs idle
    BASE_CLEARS_VALID: true;   -- a base write also clears the valid flops of its cache
    FILL_BYPASS: true;         -- a fill is captured by a missing hit of its line in L1 or L2
 +  ONE_LINE_INVALIDATE: true; -- opcode 3 clears one index, not every index of its kind
 +
-+  -- Opcodes 0 to 2 are checked by the release model. Drawing them here as well takes the run past five minutes.
++  -- Opcodes 0 to 2 are checked by the release model. Drawing them here as well takes the run past
++  -- five minutes.
 +  RELEASE_OPCODES: false;
  
  type
@@ -34,11 +35,11 @@
    MshrState: enum { Idle, Pending, Sent, Returning };
  
    LineData: record           -- what the L1 returned: the address (base + id) and the memory version
-@@ -44,11 +55,12 @@
+@@ -44,11 +56,12 @@
      state: MshrState;
      id: LineId;
      base: 0..1;              -- address base of the request, defined from Sent on
-+    ver: 0..1;               -- memory version that the L1 read, defined from Sent on
++    ver: 0..1;               -- memory version that the L1 reads when the request is sent
    end;
  
    CacheLine: record
@@ -48,15 +49,15 @@
      data: LineData;
    end;
  
-@@ -58,6 +70,7 @@
+@@ -58,6 +71,7 @@
    attr_of: array [HitId] of LineId;
    config_at: RecordId;
    config_op: ConfigOp;
-+  config_bank: 0..1;         -- base[1:0] of opcode 3 with inv_seg set
++  config_bank: 0..1;         -- base[1:0] of opcode 3
  
    -- HIT QUEUE
    arrived: 0..HITS+1;
-@@ -66,7 +79,7 @@
+@@ -66,7 +80,7 @@
    -- CONFIGURATION AND CACHES
    seg_base: 0..1;
    attr_base: 0..1;
@@ -65,7 +66,7 @@
  
    -- PIPELINE
    l1_valid: boolean;
-@@ -120,6 +133,59 @@
+@@ -120,6 +134,59 @@
    return h >= config_at;
  end;
  
@@ -125,7 +126,7 @@
  function lookups_in_flight(): 0..2;
  begin
    return (l1_valid ? 1 : 0) + (l2_valid ? 1 : 0);
-@@ -164,7 +230,7 @@
+@@ -164,7 +231,7 @@
    if p.data.base != expected_base then
      error "hit completes with a line of the wrong base";
    end;
@@ -134,7 +135,7 @@
      error "hit after an invalidate completes with a stale line";
    end;
  end;
-@@ -212,9 +278,9 @@
+@@ -212,9 +279,9 @@
  begin
    undefine p;
    p.have := false;
@@ -146,7 +147,7 @@
    elsif FILL_BYPASS & fill_write & fill_kind = k & fill_id = id_of(h, k) then
      cover "bypass in L1" true;
      p.have := true;
-@@ -224,7 +290,7 @@
+@@ -224,7 +291,7 @@
  
  -- START
  
@@ -155,14 +156,18 @@
    startstate "stream"
    begin
      -- hit 0 uses line 0 of both kinds; the other choices cover the rest by symmetry of the ids
-@@ -236,20 +302,30 @@
+@@ -236,20 +303,34 @@
      attr_of[2] := a2;
      config_at := position;
      config_op := op;
-+    -- Both bits for another bank act here as the attribute form, so that case is not drawn twice.
-+    if op = InvSegLine then
++    -- The attribute form is drawn for another bank and the form with both bits for this bank. The
++    -- other two choices take the same steps here as the attribute form for another bank.
++    switch op
++    case InvSegLine:
 +      config_bank := bank;
-+    elsif op = InvBothLine then
++    case InvAttrLine:
++      config_bank := 1 - BANK;
++    case InvBothLine:
 +      config_bank := BANK;
 +    else
 +      undefine config_bank;
@@ -189,7 +194,7 @@
        end;
      end;
      l1_valid := false;
-@@ -292,6 +368,7 @@
+@@ -292,6 +373,7 @@
      m: MshrId;
      loaded: boolean;
      fill_next: boolean;
@@ -197,7 +202,7 @@
    begin
      -- FILL DECODE
      fill_write := false;
-@@ -409,6 +486,7 @@
+@@ -409,6 +491,7 @@
          if !loaded & req_credits > 0 & mshr[kk][n].state = Pending then
            mshr[kk][n].state := Sent;
            mshr[kk][n].base := (kk = Seg) ? seg_base : attr_base;
@@ -205,7 +210,7 @@
            req_credits := req_credits - 1;
            loaded := true;
          end;
-@@ -452,18 +530,19 @@
+@@ -452,18 +535,19 @@
  
      -- FILL WRITE, frees its MSHR
      if fill_write then
@@ -230,7 +235,7 @@
      end;
  
      -- fill station register for the next cycle
-@@ -478,34 +557,48 @@
+@@ -478,34 +562,48 @@
        fill_mshr := m;
        fill_data.base := mshr[k][m].base;
        fill_data.id := mshr[k][m].id;
@@ -292,7 +297,7 @@
        end;
      end;
  
-@@ -529,10 +622,10 @@
+@@ -529,10 +627,10 @@
      -- ARRIVAL; software has written the memory before it sends an invalidate
      if arrive & arrived <= HITS then
        if record_is_config(arrived) then
@@ -307,7 +312,7 @@
          end;
        end;
        arrived := arrived + 1;
-@@ -564,5 +657,14 @@
+@@ -564,5 +662,14 @@
           mshr[Attr][miss_queue[i].attr.mshr].id = attr_of[miss_queue[i].hit])))
    end;
  
