@@ -12,6 +12,19 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# PORT SLACKS OF THE START
+# The ECO's routes can push the release's wires aside, and a port's path with them. The setup
+# slack of every port is written down here, so that the timing stage can mend the ports that lose.
+read_spef [file rootname $::env(ECO_START)].spef
+set slacks [open $build/start_port_slacks.txt w]
+foreach port [get_ports *] {
+  set slack [get_property $port slack_max]
+  if {[string is double -strict $slack]} {
+    puts $slacks "[get_full_name $port] $slack"
+  }
+}
+close $slacks
+
 # PATCH LIST
 # eco/cones.py lists the valid registers, the new fan-in cones from the patched netlist and the
 # register pins that the cones read.

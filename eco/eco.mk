@@ -8,7 +8,7 @@ ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch eco/bench.patch)
 ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard rtl/models/*.sv)) $(wildcard tb/*.sv tb/*.mk) \
   $(wildcard model/*.py model/*.mk) $(wildcard tests/cases/*.hex)
 
-.PHONY: eco-source eco-synth eco-bank eco-final eco-views eco-equivalence eco-equivalence-frozen eco-equivalence-frozen-rtl eco-top eco-checks-root eco-checks eco-layout-check eco-layout-check-hau_bank eco-layout-check-hau_top eco-cells
+.PHONY: eco-source eco-synth eco-bank eco-final eco-views eco-equivalence eco-equivalence-frozen eco-equivalence-frozen-rtl eco-equivalence-frozen-fault eco-top eco-checks-root eco-checks eco-layout-check eco-layout-check-hau_bank eco-layout-check-hau_top eco-cells
 
 # PATCHED COPY
 # rtl/, tb/, model/ and tests/cases/ are copied, the patches applied in order, and the cases
@@ -58,7 +58,7 @@ $(ECO_BANK)/cones.tsv: $(ECO_BANK)/synth/synth.v eco/cones.py
 # filled. A second stage repairs the new cones' timing on extracted wires, and the final stage then
 # writes the netlist, parasitics and constraints.
 eco_env = FLOW_BUILD=$(ECO_BANK) FLOW_LEVEL=hau_bank FLOW_THREADS=$(THREADS) FLOW_PARTITIONS=
-$(eval $(call stamp_rule,$(ECO_BANK)/patch.sha,$(B)/hau_bank/final.odb $(ECO_BANK)/cones.tsv eco/bank.tcl $(FLOW_COMMON) $(call level_scripts,hau_bank) constraints/hau_bank_func.sdc,$(THREADS)))
+$(eval $(call stamp_rule,$(ECO_BANK)/patch.sha,$(B)/hau_bank/final.odb $(B)/hau_bank/final.spef $(ECO_BANK)/cones.tsv eco/bank.tcl $(FLOW_COMMON) $(call level_scripts,hau_bank) constraints/hau_bank_func.sdc,$(THREADS)))
 $(ECO_BANK)/patch.odb: $(ECO_BANK)/patch.sha
 	@echo "eco, patch: hau_bank"
 	@$(eco_env) ECO_START=$(B)/hau_bank/final.odb ECO_PATCH=$(ECO_BANK)/cones.tsv \
@@ -109,19 +109,28 @@ eco-equivalence: $(ECO_BANK)/final.odb $(ECO_RTL_FILES)
 	@$(call run_equivalence_eco,hau_bank,$(ECO_BANK),$(ECO_BANK)/equivalence,$(ECO_RTL_FILES))
 eco-equivalence-frozen: $(ECO_BANK)/final.odb $(B)/hau_bank/final.odb
 	@$(call run_equivalence_eco_frozen,hau_bank,$(ECO_BANK),$(B)/hau_bank,$(ECO_BANK)/equivalence_frozen,$(ECO_REGISTERS))
+# The release's own netlist in place of the ECO's differs nowhere, and the check must fail.
+eco-equivalence-frozen-fault: $(B)/hau_bank/final.odb
+	@if ( $(call run_equivalence_eco_frozen,hau_bank,$(B)/hau_bank,$(B)/hau_bank,$(ECO_BANK)/equivalence_frozen_fault,$(ECO_REGISTERS)) ) \
+	    > $(ECO_BANK)/equivalence_frozen_fault.log 2>&1; then \
+	  echo "$@: the unchanged netlist passed"; false; \
+	elif grep -q 'the whole proof did not fail' $(ECO_BANK)/equivalence_frozen_fault.log; then \
+	  echo "$@: caught, the unchanged netlist's proof did not fail"; \
+	else \
+	  echo "$@: failed otherwise, see $(ECO_BANK)/equivalence_frozen_fault.log"; false; \
+	fi
 eco-equivalence-frozen-rtl: $(ECO_BANK)/final.odb
 	@$(call run_equivalence_eco,hau_bank,$(ECO_BANK),$(ECO_BANK)/equivalence_frozen_rtl,$(RTL_FILES))
 
 # TOP WITH THE ECO'D BANK
 # The top's stage stamps hash the partitions' views, so the ECO'd bank's would rebuild the top
-# from its floorplan. The top's ECO starts from release 1.2's routed top instead: its GDS is merged
-# again with the ECO'd bank, and its own wires are extracted and timed against the ECO'd bank's
-# views.
+# from its floorplan. The top's ECO starts from release 1.2's routed top instead: its layout is
+# written out as it stands, its own wires are extracted and timed against the ECO'd bank's views,
+# and its GDS is merged again with the ECO'd bank.
 ECO_TOP := $(B)/hau_top_eco
-$(ECO_TOP)/final.gds: $(B)/hau_top/final.odb $(ECO_BANK)/final.gds $(ECO_BANK)/abstract/hau_bank.lef $(B)/hau_finish/final.gds flow/gds.py
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.wns.txt $(ECO_BANK)/final.gds $(ECO_BANK)/abstract/hau_bank.lef $(B)/hau_finish/final.gds flow/gds.py
 	@echo "gds: hau_top with the ECO'd bank"
-	@mkdir -p $(ECO_TOP)
-	@python3 flow/gds.py --def $(B)/hau_top/final.def --top hau_top --tech $(GDS_TECH) \
+	@python3 flow/gds.py --def $(ECO_TOP)/final.def --top hau_top --tech $(GDS_TECH) \
 	  --lef $(GDS_LEFS) $(ECO_BANK)/abstract/hau_bank.lef $(B)/hau_finish/abstract/hau_finish.lef \
 	  --gds $(ECO_BANK)/final.gds $(B)/hau_finish/final.gds $(GDS_CELLS) --out $@ > $(ECO_TOP)/gds.log 2>&1 \
 	  || { tail -5 $(ECO_TOP)/gds.log; false; }
@@ -182,7 +191,8 @@ eco-layout-check-hau_top: $(ECO_TOP)/final.gds $(ECO_BANK_VIEWS) $(foreach p,$(P
 	signoff run signoff/hau_top-eco.toml --only $(SIGNOFF_LAYOUT),frozen -j 4 --out $(B)/signoff/layout-hau_top-eco
 eco-layout-check: eco-layout-check-hau_bank eco-layout-check-hau_top eco-cells
 
-ci-flow: eco-views eco-top eco-layout-check eco-equivalence eco-equivalence-frozen
+ci-flow: eco-views eco-top eco-layout-check eco-equivalence eco-equivalence-frozen eco-equivalence-frozen-fault \
+  eco-bench eco-mutants-new
 
 # CELLS ADDED AND REMOVED BY KIND
 eco-cells: $(ECO_BANK)/final.odb
@@ -206,3 +216,14 @@ signoff-partitions-eco: signoff-hau_bank-eco signoff-hau_finish
 	  done; \
 	done
 .PHONY: signoff-hau_bank-eco signoff-hau_top-eco signoff-partitions-eco
+
+# PICTURES OF THE ECO'D BANK
+# The routed layout as the release's pictures show it, and the cells that the ECO added (red) and
+# took out (blue) among the cells it left in place.
+eco-pictures: $(ECO_BANK)/final.odb
+	@QT_QPA_PLATFORM=offscreen FLOW_PARTITIONS= PICTURE_RESOLUTION=0.25 PICTURE_DEF=$(ECO_BANK)/final.def \
+	  PICTURE_PNG=$(ECO_BANK)/final.png openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_BANK)/picture.log 2>&1
+	@$(PYTHON_EXE) eco/picture.py --start $(B)/hau_bank/final.def --final $(ECO_BANK)/final.def \
+	  --lef $(GDS_LEFS) --png $(ECO_BANK)/cells.png
+	@ls $(ECO_BANK)/final.png $(ECO_BANK)/cells.png
+.PHONY: eco-pictures

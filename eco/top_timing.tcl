@@ -22,10 +22,12 @@ foreach corner {SS FF} {
 }
 
 # DESIGN
+# The top's own layout is written out unchanged, as the ECO's database.
 read_db $::env(ECO_TOP_START)
 set clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
+save_stage final
 
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

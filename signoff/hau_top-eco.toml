@@ -4,7 +4,7 @@ design = "eco/hau_top.json"
 
 [files]
 synth = "build/hau_top/synth/synth.v"
-def = "build/hau_top/final.def"
+def = "build/hau_top_eco/final.def"
 gds = "build/hau_top_eco/final.gds"
 
 [[mode]]
