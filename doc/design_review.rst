@@ -288,3 +288,12 @@ C6, L1 outside the reset domain (R4)
    ``FILL_CREDITS`` more. The testbench's L1 follows the integration rule. In the ``reset`` run it also
    sends junk fills while ``rst_n`` is low and for a few edges after, and one fill to an idle MSHR
    once it holds a credit again, all of which the unit must ignore.
+
+
+C7, clear-all in place of the one-line invalidate (E2, release 1.3)
+   The segment and attribute lines at index 1 are resident and index 0 is cold. Opcode 3 with
+   ``inv_seg`` for this bank names index 0. It reaches the queue in cycle 1, leaves the head in cycle
+   2 with nothing in flight, and clears index 1 as well, so the resident line is lost. In the
+   ``invalidate`` run of the patched testbench a warm-up hit makes a line resident at one index, opcode 3
+   names a line at another index of the same bank, and a later hit on the resident line must send no
+   request, while a hit on the named line must send one.

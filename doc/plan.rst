@@ -398,3 +398,15 @@ The models are small, and they leave out the following:
   phases without cycle counts, so the stretch and the common reset edges of all levels are left to the
   testbench's reset run. Fills for another bank and the arbiter between banks are not modelled.
 * Progress is checked as "from every state a completion is reachable", not under fairness.
+
+Release 1.3 patches the pipeline model for the one-line invalidate (``make eco-model``). Each kind
+gets a second index, which holds a resident line that no hit reads, and the model gets a bank select
+(``base[1:0]``) with its bank as 0 and every other bank as 1. Opcode 3 is drawn as a segment clear for
+this bank and for another, an attribute clear, and both. The model checks that the resident line
+stays valid and that a segment clear for another bank leaves this bank's line. With clear-all in place
+of the one-line rule the resident-line invariant fails two steps in, which the ``invalidate`` run of
+the patched testbench covers with a resident line at another index (C7 in the design review). The
+patched model takes 356,605 states and about 3 minutes. To stay under five minutes it leaves out
+opcodes 0 to 2, whose rules are unchanged and which the release model checks, and opcode 3 with
+neither bit set. It also leaves out an invalidate of the resident line's own index and the decode of
+the index and bank bits from the record, which the testbench and the mutants cover.

@@ -186,7 +186,7 @@ eco-layout-check-hau_bank: $(ECO_BANK)/final.gds $(ECO_BANK_VIEWS)
 	    echo "eco-layout-check-hau_bank: constraints of $$mode"; exit 1; \
 	  fi; \
 	done
-	signoff run signoff/hau_bank-eco.toml --only $(SIGNOFF_LAYOUT),frozen,goals -j 4 --out $(B)/signoff/layout-hau_bank-eco
+	signoff run signoff/hau_bank-eco.toml --only $(SIGNOFF_LAYOUT),placement,frozen,goals -j 4 --out $(B)/signoff/layout-hau_bank-eco
 eco-layout-check-hau_top: $(ECO_TOP)/final.gds $(ECO_BANK_VIEWS) $(foreach p,$(PARTITIONS),$(call abstract_views,$(p)))
 	signoff run signoff/hau_top-eco.toml --only $(SIGNOFF_LAYOUT),frozen -j 4 --out $(B)/signoff/layout-hau_top-eco
 eco-layout-check: eco-layout-check-hau_bank eco-layout-check-hau_top eco-cells
