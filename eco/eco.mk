@@ -58,6 +58,7 @@ $(ECO_BANK)/cones.tsv: $(ECO_BANK)/synth/synth.v eco/cones.py
 # filled. A second stage repairs the new cones' timing on extracted wires, and the final stage then
 # writes the netlist, parasitics and constraints.
 eco_env = FLOW_BUILD=$(ECO_BANK) FLOW_LEVEL=hau_bank FLOW_THREADS=$(THREADS) FLOW_PARTITIONS=
+$(B)/hau_bank/final.spef: $(B)/hau_bank/final.odb ;
 $(eval $(call stamp_rule,$(ECO_BANK)/patch.sha,$(B)/hau_bank/final.odb $(B)/hau_bank/final.spef $(ECO_BANK)/cones.tsv eco/bank.tcl $(FLOW_COMMON) $(call level_scripts,hau_bank) constraints/hau_bank_func.sdc,$(THREADS)))
 $(ECO_BANK)/patch.odb: $(ECO_BANK)/patch.sha
 	@echo "eco, patch: hau_bank"
