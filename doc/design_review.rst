@@ -171,7 +171,9 @@ the change's patch and its sign-off configurations.
      - ``make eco-locked-runs``, which runs the 11 release 1.2 runs once on the ECO's netlist, with
        the failures and their cause in the release 1.3 ECO record, and the patched ``config`` and
        random runs
-     - Open until the ECO's netlist is simulated.
+     - No locked run fails: all 11 pass on the patched RTL and on the ECO's synthesized and routed
+       netlists, since each padding invalidate clears an index that is empty at that moment, or, in
+       ``random_2``, a strand line that is not hit again.
    * - E2
      - The bank pipeline model has one bank and one index per kind, with two ids on index 0. A
        one-line invalidate there is the same transition as opcode 2, so clear-all, the wrong index and
@@ -182,7 +184,8 @@ the change's patch and its sign-off configurations.
        replaced by clear-all it must give a counterexample, which becomes a case of the patched
        testbench.
      - ``make eco-model``, in which the clear-all variant must fail
-     - Open until the model is run.
+     - The patched model passes (356,605 states), and its clear-all variant fails two steps in
+       (C7).
    * - E3
      - ``make equivalence`` proves the routed database against the frozen RTL, and its second step
        pairs the routed netlist with release 1.2's placed netlist. Neither proves the ECO's netlist,
@@ -194,7 +197,9 @@ the change's patch and its sign-off configurations.
        check.
      - ``make eco-equivalence`` and ``make eco-equivalence-frozen``, both in the release 1.3 ECO
        record
-     - Open until the ECO's netlist is proved.
+     - The proof against the patched RTL passes. The same proof against the frozen RTL ended
+       undecided, so ``make eco-equivalence-frozen`` pairs the ECO's netlist with release 1.2's,
+       which fails at the valid registers and passes with their data inputs cut.
    * - E4
      - Every stage stamp of the top hashes the partitions' abstract views. The new LEF and Liberty
        of the bank after the ECO would rerun the top from its floorplan and change its placement and

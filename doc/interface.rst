@@ -411,6 +411,9 @@ run                     purpose
                         with hits for the other bank of the row passing, and control points, rays and
                         parameters of every binary32 class and near rounding ties
 ``random``, seeds 1, 2  random mixes of all of the above
+``invalidate``          release 1.3's patched testbench only: one-line invalidates of resident lines, of
+                        lines at other indices and in other banks, attribute invalidates in every bank,
+                        and opcode 3 with neither bit set, after 160 hits that make lines resident
 ======================  ================================================================================
 
 The L1 model of the testbench follows the reset rule above. The testbench checks that the ports

@@ -39,12 +39,17 @@ def kind(name, master, removed=False):
 
 def main():
     start, final = (components(path) for path in sys.argv[1:3])
-    added = collections.Counter(kind(name, cell[0]) for name, cell in final.items() if start.get(name) != cell)
-    removed = collections.Counter(kind(name, cell[0], True) for name, cell in start.items() if final.get(name) != cell)
+    added = collections.Counter(kind(name, cell[0]) for name, cell in final.items() if name not in start or
+                                start[name][1:] != cell[1:])
+    removed = collections.Counter(kind(name, cell[0], True) for name, cell in start.items() if name not in final or
+                                  final[name][1:] != cell[1:])
+    resized = sum(1 for name, cell in final.items() if name in start and start[name][1:] == cell[1:]
+                  and start[name][0] != cell[0] and kind(name, cell[0]) != "fillers")
     for label, counts in (("added", added), ("removed", removed)):
         logic = sum(count for group, count in counts.items() if group not in ("fillers", "antenna diodes"))
         groups = ", ".join(f"{group} {counts[group]}" for group in sorted(counts))
         print(f"{label}: logic {logic} ({groups})")
+    print(f"start cells resized in place: {resized}")
 
 
 if __name__ == "__main__":
