@@ -304,7 +304,7 @@ signoff-partitions: $(addprefix signoff-,$(PARTITIONS))
 	    test -s $(B)/signoff/$$partition/$$file || { echo "signoff: no $$file in the run of $$partition"; exit 1; }; \
 	  done; \
 	done
-signoff: model-checks check-floorplan equivalence equivalence-frozen eco-model eco-equivalence eco-equivalence-frozen
+signoff: model-checks check-floorplan equivalence equivalence-frozen eco-model eco-equivalence eco-equivalence-frozen eco-top-frozen
 	$(MAKE) -j2 signoff-hau_top-eco
 	$(MAKE) eco-checks
 

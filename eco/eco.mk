@@ -8,7 +8,7 @@ ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch eco/bench.patch)
 ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard rtl/models/*.sv)) $(wildcard tb/*.sv tb/*.mk) \
   $(wildcard model/*.py model/*.mk) $(wildcard tests/cases/*.hex)
 
-.PHONY: eco-source eco-synth eco-bank eco-final eco-views eco-equivalence eco-equivalence-frozen eco-equivalence-frozen-rtl eco-equivalence-frozen-fault eco-top eco-checks-root eco-checks eco-layout-check eco-layout-check-hau_bank eco-layout-check-hau_top eco-cells
+.PHONY: eco-source eco-synth eco-bank eco-final eco-views eco-equivalence eco-equivalence-frozen eco-equivalence-frozen-rtl eco-equivalence-frozen-fault eco-top eco-checks-root eco-checks eco-layout-check eco-layout-check-hau_bank eco-layout-check-hau_top eco-cells eco-top-frozen eco-top-frozen-fault
 
 # PATCHED COPY
 # rtl/, tb/, model/ and tests/cases/ are copied, the patches applied in order, and the cases
@@ -144,6 +144,19 @@ $(ECO_TOP)/final.wns.txt: $(ECO_TOP)/timing.sha
 	@cat $@
 eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/final.wns.txt
 
+# The sign-off command's [frozen] table of the top judges the netlist kinds only, since it refuses a
+# DEF start that equals the final layout. The layout kinds (pins, pin order, outline, placement,
+# base and signal layers) are held here: the ECO's DEF must equal release 1.2's byte for byte.
+eco-top-frozen: $(ECO_TOP)/final.wns.txt
+	@cmp $(B)/hau_top/final.def $(ECO_TOP)/final.def \
+	  && echo "eco-top-frozen: the top's DEF equals release 1.2's, $$(sha256sum < $(ECO_TOP)/final.def | cut -c1-8)"
+# One component of a copy is moved, and the check must fail.
+eco-top-frozen-fault: $(ECO_TOP)/final.wns.txt
+	@sed '0,/ PLACED ( [0-9]*/s//&0/' $(ECO_TOP)/final.def > $(ECO_TOP)/frozen_fault.def
+	@if cmp -s $(B)/hau_top/final.def $(ECO_TOP)/frozen_fault.def; then \
+	  echo "$@: the moved component passed"; false; \
+	else echo "$@: caught, $$(cmp $(B)/hau_top/final.def $(ECO_TOP)/frozen_fault.def | head -1)"; fi
+
 # OWN CHECKS ON RELEASE 1.3
 # The project's checks read a level's build folder and the partitions' views under build/, so they
 # run in a second root of the project whose build/ holds the ECO'd bank beside the release's finish
@@ -192,7 +205,7 @@ eco-layout-check-hau_top: $(ECO_TOP)/final.gds $(ECO_BANK_VIEWS) $(foreach p,$(P
 	signoff run signoff/hau_top-eco.toml --only $(SIGNOFF_LAYOUT),frozen -j 4 --out $(B)/signoff/layout-hau_top-eco
 eco-layout-check: eco-layout-check-hau_bank eco-layout-check-hau_top eco-cells
 
-ci-flow: eco-views eco-top eco-layout-check eco-equivalence eco-equivalence-frozen eco-equivalence-frozen-fault \
+ci-flow: eco-views eco-top eco-top-frozen eco-layout-check eco-equivalence eco-equivalence-frozen eco-equivalence-frozen-fault \
   eco-bench eco-mutants-new
 
 # CELLS ADDED AND REMOVED BY KIND
