@@ -209,7 +209,8 @@ the change's patch and its sign-off configurations.
        the GDS again with the bank after the ECO, and the sign-off command extracts and times the top
        again against that bank's views.
      - ``make eco-top``, then the top's ECO sign-off with its [frozen] table
-     - Open until the top's ECO is run.
+     - The top's ECO timing read +8.6 / +7.0 ps against the ECO'd bank's views, as against release
+       1.2's. The top's whole run with the ECO'd bank is open.
    * - E5
      - At the top the sign-off command simulates the bank as its RTL, and the levels check needs the
        bank's run to pass on the same GDS and RTL. The top's design file names the frozen RTL, so the
@@ -219,7 +220,7 @@ the change's patch and its sign-off configurations.
        patched testbench. Its bank macro points at the views, GDS and sign-off report of the bank
        after the ECO.
      - the top's ECO sign-off configuration, levels check
-     - Open until the top's ECO sign-off is run.
+     - Open until the top's ECO whole run. Its function checks pass on the patched copy.
    * - E6
      - A top [frozen] table that holds the netlist and base layers fails on any top cell that a
        timing repair adds or resizes. Without the top's signal layers in the table, a reroute of the
@@ -229,7 +230,9 @@ the change's patch and its sign-off configurations.
        layers, clock tree and the top's signal layers. If the top needs a repair, it is a top ECO
        script, logic replaces netlist and base layers, and the new cells are named under except.
      - the [frozen] table of the top's ECO sign-off configuration
-     - Open until the top's ECO sign-off is run.
+     - The command refuses a [frozen] start equal to the final layout, and the top's ECO DEF equals
+       release 1.2's byte for byte. The table keeps ports, netlist, clock tree and logic against
+       release 1.2's netlist (passing), and ``make eco-top-frozen`` holds the layout by the DEFs.
    * - E7
      - The routed bank is filled. Placing the new cells removes fillers, and the final fill adds them
        back, with antenna diodes and hold cells, all counted in ``cells_added``.
@@ -239,7 +242,8 @@ the change's patch and its sign-off configurations.
        stated allowance for repair, with fillers and diodes counted apart, and ``nets_rerouted``
        reported. Fillers removed to place the new cells go under except with the reason.
      - the goals of the bank's ECO sign-off configuration
-     - Open until the bank's ECO sign-off is run.
+     - Met in the bank's whole run: ``cells_moved`` 0, ``cells_added`` 1,329 (1,262 cone cells and
+       67 repair buffers, no filler counted), ``nets_rerouted`` 3,167.
 
 Model counterexamples
 ---------------------

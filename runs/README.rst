@@ -51,4 +51,9 @@ hau_finish, release 1.2 b25e2b9 sign-off     +8.7      0         +2.5      0    
 hau_top, release 1.2    b25e2b9 sign-off     +9.3      0         +6.3      0        0       3,237 um2    ``release.rst``
 hau_bank, 1.2 bars      b25e2b9 sign-off     +2.0      0         +0.7      0        0       9,808 um2    ``release.rst``
 hau_finish, 1.2 bars    b25e2b9 sign-off     +8.7      0         +2.5      0        0       15,904 um2   ``release.rst``
+hau_bank, ECO heaped    draft   patch        not read  not read  not read  13,685   43,826  see record   ``eco_1_3.rst``
+hau_bank, ECO patch     f348398 patch        -126.6    -25,783   +4.9      67       0       see record   ``eco_1_3.rst``
+hau_bank, ECO timing    f348398 final        +5.0      0         +4.8      0        0       see record   ``eco_1_3.rst``
+hau_bank-eco, 1.3       c022869 sign-off     +1.4      0         +0.7      0        0       9,876 um2    ``eco_1_3.rst``
+hau_finish, 1.3         c022869 sign-off     +8.7      0         +2.5      0        0       15,904 um2   ``eco_1_3.rst``
 ======================= ======= ============ ========= ========= ========= ======== ======= ============ ============================

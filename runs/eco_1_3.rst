@@ -89,8 +89,15 @@ The top's stage stamps hash the partitions' views, so the ECO'd bank would rerun
 floorplan. ``eco/top_timing.tcl`` (``make eco-top``) reads release 1.2's routed top instead, writes it
 out unchanged as the ECO's own database, extracts its wires and times it against the ECO'd bank's
 views, and the GDS is merged again with the ECO'd bank. The flow's report read +8.6 ps setup and
-+7.0 ps hold, as with release 1.2's views, so the top needed no repair and its [frozen] table keeps
-ports, pins, pin order, outline, netlist, placement, base layers, clock tree and signal layers.
++7.0 ps hold, as with release 1.2's views, so the top needed no repair.
+
+The ECO's DEF of the top equals release 1.2's byte for byte (SHA-256 beginning 0a1da378), and the
+sign-off command refuses a [frozen] start that equals the final layout (``error run: frozen.start
+is the final layout itself``, in the CI trial of dc13b1c). The top's [frozen] table therefore takes
+release 1.2's routed netlist as its start and keeps ports, netlist, clock tree and logic (4 of 4
+passed, ``--only frozen``), and ``make eco-top-frozen`` holds pins, pin order, outline, placement,
+base layers and signal layers by comparing the two DEFs. Its fault target moves one component in a
+copy and is caught.
 
 Equivalence
 -----------
@@ -147,17 +154,54 @@ E2: ``make eco-model`` runs the patched pipeline model (356,605 states, 173 s on
 and its clear-all variant, which breaks the invariant that a resident line stays valid two steps in
 (C7 in the design review).
 
+Release run
+-----------
+
+``make -j3 signoff THREADS=4`` ran on a clean checkout of dc13b1c beside the project. The release's
+levels rebuilt to the same DEFs (bank 0e69c31d, finish partition ca099b58), the ECO'd bank to
+d3fc023e, as in the working checkout. The model checks, floorplan checks, the release's proofs,
+``make eco-model`` and both ECO proofs passed. The two partitions' whole runs were then stopped by
+the kernel's out-of-memory killer, while a CI trial shared the machine. After the top's [frozen]
+change the same folder was brought to c022869, which changes only the top's ECO configuration and
+make files, and ``make -j2 signoff-hau_top-eco THREADS=4 SIGNOFF_JOBS=7`` ran the partitions again::
+
+    SIGNOFF PASS hau_bank-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS hau_finish: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  frozen       7 of 7 items passed        (placement: frozen.except allows 639 changes)
+    PASS  goals        5 of 5 items passed        (nets_rerouted = 3167, with no bound)
+
+The ECO'd bank: setup +1.45 ps, hold +0.67 ps, utilization 61.98%, 89.2 mW, drop 0.79%,
+``cells_added`` 1,329, ``cells_removed`` 639, ``cells_resized`` 16, ``cells_moved`` 0; mutants
+96.7% and 100%. The finish partition's figures equal release 1.2's. The top's whole run with the
+ECO'd bank started after them and had not ended when this record was written; the release bars on
+the ECO'd bank were not run.
+
 Own checks
 ----------
 
 ``make eco-checks`` runs the project's checks in a second root of the project whose ``build/`` holds
-the ECO'd bank beside release 1.2's finish partition and top. On the layout before the port swaps
-every check but two passed: flat timing +3.7 ps setup at SS and +5.0 ps hold at FF in both modes,
-insertion 570.1 ps and skew 68.0 ps at SS. check-flow-budget failed at ``fill_n_in[172]`` (above),
-and check-ir-budget had no top run to read yet.
+the ECO'd bank beside release 1.2's finish partition and top, and whose ``rtl/`` is the patched copy.
+On the kept layout, in the working checkout::
+
+    pass flat-timing      (setup +3.7 ps SS, hold +5.0 ps FF, both modes)
+    pass clock-tree       (insertion 569.6 ps SS and 395.8 ps FF, skew 68.0 ps SS and 52.5 ps FF)
+    pass cell-mix         (bank hold cells 1.87%, SLVT 17.6%, utilization 62.0%; whole design 2.11%)
+    pass four-state       (RTL and netlists)
+    pass scan-shift       (84 chains)
+    pass latency          (3, 3 and 2 cycles)
+    pass bus-budget       (least margin 37.0 ps)
+    pass flow-budget
+    FAIL ir-budget        (no run of the top's ECO configuration to read)
+
+On the layout before the port swaps check-flow-budget had failed at ``fill_n_in[172]`` (above).
 
 What failed or went unchecked
 -----------------------------
+
+- The top's whole run with the ECO'd bank, the drop budget that reads it, and the release bars on
+  the ECO'd bank were not made in this record's time.
+- The sign-off command's [frozen] table of the top judges the netlist kinds only; the layout kinds
+  rest on ``make eco-top-frozen``.
 
 - The proof of the ECO's netlist against the frozen RTL in mode replace ended undecided; the
   paired proof against release 1.2's netlist stands for it.

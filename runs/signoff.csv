@@ -13,6 +13,20 @@ hau_bank,setup_slack_ns,0.00196
 hau_bank,synth_cells,49908
 hau_bank,timed_endpoints,60722
 hau_bank,wire_length_um,763753
+hau_bank-eco,bench_gathered_hits_per_kcycle,167
+hau_bank-eco,bench_spread_hits_per_kcycle,667
+hau_bank-eco,cell_area_um2,9876.33
+hau_bank-eco,core_area_um2,31046
+hau_bank-eco,die_area_um2,31838.4
+hau_bank-eco,excepted_endpoints,0
+hau_bank-eco,exceptions,2
+hau_bank-eco,hold_slack_ns,0.000667
+hau_bank-eco,period_ns,0.68
+hau_bank-eco,power_mw,89.2205
+hau_bank-eco,setup_slack_ns,0.001449
+hau_bank-eco,synth_cells,50105
+hau_bank-eco,timed_endpoints,60722
+hau_bank-eco,wire_length_um,769202
 hau_finish,bench_gathered_hits_per_kcycle,167
 hau_finish,bench_spread_hits_per_kcycle,667
 hau_finish,cell_area_um2,15903.5

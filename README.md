@@ -12,9 +12,19 @@ record per hit, out of order by tag. It is built in ASAP7 at 1.47 GHz (680 ps) a
 The specification is `doc/plan.rst` with `doc/interface.rst`; the review table is
 `doc/design_review.rst`, the bus plan `doc/bus_plan.rst` and the notes for chip integration
 `doc/integration.rst`. The closure of the first full pass is recorded in `runs/closure.rst`, that of release 1.1 in
-`runs/closure_1_1.rst`, and the finish partition's area recovery of release 1.2 in `runs/closure_1_2.rst`.
+`runs/closure_1_1.rst`, the finish partition's area recovery of release 1.2 in `runs/closure_1_2.rst`, and
+release 1.3's ECO in `runs/eco_1_3.rst`.
+
+Release 1.3 is release 1.2 with one functional change, made as an ECO on release 1.2's routed bank:
+configuration opcode 3 invalidates one segment or strand attribute line (interface specification,
+section One-line invalidate). The frozen RTL, testbench, cases and scripts are unchanged, so make
+still builds release 1.2. `eco/` holds the patches to a copy of the RTL, model, cases and
+testbench, and the scripts that put the new cones into the routed bank and time the top around it.
 
 ## Targets and results
+
+The table gives release 1.2's figures. Release 1.3 changes the bank alone; its figures follow the
+table.
 
 Release 1.2 is commit b25e2b9. Its figures come from `make signoff` run on a clean checkout of
 that commit beside the project (`runs/release.rst`): every level rebuilt to GDS, the equivalence
@@ -50,7 +60,30 @@ commits.
 | scan chains | at most 2,000 flops each | bank 873, finish 1,594, top 846; shift passes | `make checks` |
 | DRC, LVS | clean | clean at every level (DRC on a sample of windows, see Open) | whole runs |
 
+Release 1.3, from the clean checkout of c022869 (`runs/eco_1_3.rst`), where they differ from release
+1.2 or are new:
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup / hold, ECO'd bank | 0 / 0 | +1.45 / +0.67 ps | whole run of `hau_bank-eco` |
+| utilization, ECO'd bank | 62% within a point | 61.98% | whole run of `hau_bank-eco` |
+| ECO cells | moved 0; added at most the cones' 1,262 plus 202 for repair | moved 0, added 1,329 (67 repair buffers), removed 639, swapped in place 16, nets rerouted 3,167 | whole run of `hau_bank-eco`, `make eco-cells` |
+| mutants, patched copy | 26 of 30 / 14 of 20 | bank 96.7% / 100%, top 100% / 85%; 7 planted faults of the new logic all caught | function runs, `make eco-mutants-new` |
+| flat timing with the ECO'd bank | 0 / 0 | setup +3.7 ps SS, hold +5.0 ps FF | `make eco-checks` |
+| hold cells, ECO'd bank / whole design | under 7% | 1.87% / 2.11% | `make eco-checks` |
+
 ## Status
+
+**Dinajpur-HAU 1.3 is not signed off.** On a clean checkout of c022869 beside the project,
+`SIGNOFF PASS hau_bank-eco` (29 checks, [frozen] passing) and `SIGNOFF PASS hau_finish`. The top's
+whole run with the ECO'd bank (`hau_top-eco`) had not been made when this was written, and
+`signoff run --release` on the ECO'd bank has not been run. The ECO's routed netlist is proved equal
+to the patched RTL, and against release 1.2's routed netlist it differs at the 320 valid registers
+alone. Every own check passes on the ECO'd design except the drop budget, which needs the top's
+run (`make eco-checks`, on the same layouts). The first `make signoff` on that checkout (at
+dc13b1c) passed its builds, proofs and model checks; its two partition runs were stopped by the
+kernel's out-of-memory killer while a CI trial shared the machine, and were made again with
+`make -j2 signoff-hau_top-eco`, where the top's run then follows.
 
 **Dinajpur-HAU 1.2 is not signed off.** In the release run of b25e2b9: `SIGNOFF PASS hau_bank`
 and `SIGNOFF PASS hau_finish`, and `SIGNOFF OPEN hau_top` on the two static drop rows alone, which stand open as a fault of the
@@ -92,6 +125,13 @@ Closed:
 
 Open (the drop rows stand in `signoff/pending` with their figures and causes):
 
+- Release 1.3: the top's whole run with the ECO'd bank, the own drop budget on it, and the release
+  bars on the ECO'd bank. The flow's timing of release 1.2's top against the ECO'd bank's views
+  reads +8.6 ps setup and +7.0 ps hold, as against release 1.2's views, and the top's layout is
+  release 1.2's byte for byte (`make eco-top-frozen`).
+- The sign-off command refuses a [frozen] start that equals the final layout, so the top's ECO
+  table holds the netlist kinds against release 1.2's routed netlist, and `make eco-top-frozen`
+  holds the layout kinds by comparing the DEFs.
 - Top static drop: 3.81% on VDD and 3.87% on VSS against 2.0%, at the partitions' centre nodes,
   tried again in the release run with the same result. The sign-off command loads each partition
   as one sink per supply pin stripe at its centre column, and most of the drop lies on the last
@@ -116,8 +156,13 @@ macro, grid, routing, parasitics and slack checks on each routed level, where an
 `signoff/pending` does not list fails, and equivalence of the routed netlists with the RTL. CI at the stop
 that landed 26a8759 (the files of b25e2b9; later commits change documents only) passed in 2,220 s.
 A CI trial on a clean checkout of b25e2b9 with an empty HOME had passed in 3,224 s, at a lower
-priority beside the release run's sign-off runs. `make checks` runs the project's own checks; `make signoff`
-rebuilds every level to GDS and runs the sign-off command in full, then the own checks.
+priority beside the release run's sign-off runs. `make checks` runs the project's own checks. `make signoff`
+rebuilds every level to GDS, applies the ECO, and runs the sign-off command in full on release 1.3
+(the ECO'd bank, the finish partition, the top with the ECO'd bank), then the own checks on that
+design (`make eco-checks`). CI also runs the patched copy's function checks, the ECO with its
+incremental route, the routed-layout checks of the ECO'd bank and the top around it, and the ECO's
+proofs; a CI trial of dc13b1c on a clean checkout stopped at the top's ECO layout check, whose
+[frozen] start was then changed (c022869), after 6,212 s beside the release run.
 
 The project needs the installed `signoff` command (the project's sign-off), the team's synthesis,
 layout, simulation and equivalence tools listed in `tools/README.rst`, OpenROAD, Verilator, Python 3,
@@ -134,4 +179,5 @@ and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` ne
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `designs/` | design descriptions for the sign-off command |
+| `eco/` | release 1.3's patches, ECO scripts and their make file |
 | `runs/` | run table, records and pictures |
