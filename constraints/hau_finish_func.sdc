@@ -28,7 +28,7 @@ if {![info exists ideal_port_drive]} {
 set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-# The delays carry -add_delay, so each port gets its budget once: the result pins below have their own.
+# The port lists are split so that each port gets one budget: the result pins get theirs below.
 set result_inputs [get_ports res_ready]
 set result_outputs [get_ports {res_valid res_data[*]}]
 set other_inputs [delete_from_list $inputs $result_inputs]

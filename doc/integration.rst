@@ -65,8 +65,10 @@ fill credits held by L1     ``FILL_CREDITS``   granted as pulses of ``fill_credi
                                                Protocols)
 intake                      2 records a cycle  ``intake0_ready`` = ``intake1_ready``, high while
                                                the intake FIFO has two or more free entries
-line request                1 a cycle          valid/ready, ``req_data`` holds while stalled
-result                      1 a cycle          valid/ready, ``res_data`` holds while stalled
+line request                1 a cycle          valid/ready, held until transfer (interface
+                                               specification, section Protocols)
+result                      1 a cycle          valid/ready, held until transfer (interface
+                                               specification, section Protocols)
 ==========================  =================  ==================================================
 
 The L1 may answer requests in any order and must echo ``req_data[47:43]`` (bank, kind, MSHR) in
@@ -198,6 +200,5 @@ Known limits
 
 * The top's static drop in the sign-off command's run is over its 2.0% at the partitions' centre
   nodes (see Power); the design is not signed off while that row is open.
-* The finish partition's utilization is 65.035%, against 64% within a point.
 * The sign-off command's DRC ran on a sample of each die's windows and does not judge the rules
   that stock blocks break too.

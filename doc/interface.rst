@@ -43,17 +43,19 @@ Protocols
 * Intake is valid/ready on each lane. A record transfers on a lane at an edge where its valid and
   ready are both high. Both ready outputs are one register, high when the intake FIFO has at least two
   free entries, so both lanes may transfer in the same cycle. Intake order is by cycle, and lane 0
-  comes before lane 1 within a cycle. The sender puts the older of two records on lane 0.
-* The line request port is valid/ready. ``req_data`` holds while ``req_valid`` is high and
-  ``req_ready`` is low.
+  comes before lane 1 within a cycle. The sender puts the older of two records on lane 0. A record
+  that has not transferred may be changed or withdrawn.
+* The line request port is valid/ready. ``req_valid`` and ``req_data`` hold until the request
+  transfers, except as section Reset says.
 * The fill port is credit based. The L1 holds the credits and sends a fill only while it holds one.
   After the unit leaves reset it grants ``FILL_CREDITS`` = 4 pulses of ``fill_credit`` on consecutive
-  cycles, then returns one pulse for each fill that it registers, one cycle after the fill port
+  cycles. The first pulse follows the edge at which the ports open. It then returns one pulse for each fill that it registers, one cycle after the fill port
   register. A return that falls within the initial grant is sent after it, so the first run of
   pulses can be longer than ``FILL_CREDITS``. Fills may come back in any order, and each echoes in ``fill_id``
   the bank, kind and MSHR of its request.
-* The result port is valid/ready, and ``res_valid`` and ``res_data`` are register outputs. Results
-  leave out of order. The tag identifies the hit.
+* The result port is valid/ready, and ``res_valid`` and ``res_data`` are register outputs. They
+  hold until the result transfers, except as section Reset says. Results leave out of order. The
+  tag identifies the hit.
 
 Records
 -------
@@ -64,7 +66,9 @@ Intake record (336 bits). Bit 0 selects a hit (0) or a configuration (1).
 field           bits       description
 ==============  =========  ==============================================================
 kind            0          0 hit, 1 configuration
-tag             16:1       returned with the result, unique among hits in flight
+tag             16:1       returned with the result, unique among hits in flight. A tag is
+                           free again from the edge at which its result transfers, so a new
+                           hit may carry it on that edge.
 ``seg_id``      48:17      segment id, bank = bits 1:0 of it
 ``strand_id``   75:49      strand id
 attr_sel        79:76      word of the 16-word attribute line returned with the result
@@ -175,7 +179,7 @@ compute identical bits.
 * Each operation rounds once, to nearest even. Denormal inputs are read as zero of the same sign. A
   result whose magnitude, rounded to 24 bits with an unbounded exponent, is below 2^-126 is a zero of
   the result's sign. Overflow gives infinity.
-* An exact zero sum is +0, except (-0) + (-0) = -0.
+* An exact zero sum is +0, except (-0) + (-0) = -0. A difference b - a is the sum b + (-a).
 * inf - inf, 0 x inf and any NaN operand give 0x7FC00000, and every NaN result is 0x7FC00000.
 
 The bank evaluates the segment at u. lerp(a, b, u) is three rounded operations: d = b - a, m = u x d,
@@ -231,6 +235,10 @@ port                 dir  width  description
 ``rel_w_out``        out  8      station of ``rel_e_in``
 ===================  ===  =====  ==============================================================
 
+The hit queue holds ``HIT_QUEUE_DEPTH`` = 8 records. The distributor starts with 8 credits per bank,
+and the own credit of ``hitcr_w_out`` pulses once for each record, hit or configuration, that leaves
+the queue (none for the other column's hits).
+
 Finish (``hau_finish``):
 
 ===================  ===  =====  ==============================================================
@@ -255,6 +263,9 @@ port                 dir  width  description
 ``res_data``         out  336    result port record
 ===================  ===  =====  ==============================================================
 
+While a partition's logic is in reset, the valid bits and credit pulses at its outputs are low. Its
+other outputs are free.
+
 Partition buses
 ---------------
 
@@ -263,7 +274,8 @@ bus                 width  fields (bit 0 first)
 ==================  =====  ===========================================================================
 hit bus             103    valid 0, config 1, column 2, slot 9:3, ``seg_id[31:2]`` 39:10,
                            ``strand_id`` 66:40, attr_sel 70:67, u 102:71
-hit bus, config     103    valid 0, config 1 (= 1), opcode 11:10, inv_seg 12, inv_attr 13, base 56:14
+hit bus, config     103    valid 0, config 1 (= 1), opcode 11:10, inv_seg 12, inv_attr 13, base 56:14.
+                           Other bits are ignored.
 park lane           248    valid 0, slot 7:1, tag 23:8, t 55:24, origin 151:56, direction 247:152
 bank result         264    valid 0, slot 7:1, C 103:8, T 199:104, w 231:200, attribute word 263:232
 fill bus            518    valid 0, ``fill_id`` 5:1, data 517:6
@@ -339,7 +351,9 @@ A configuration against hits and misses in flight
    Release 1.3: a one-line invalidate (opcode 3) is ordered like every configuration. It waits at the
    head of the hit queue until the bank's lookups, miss queue and MSHRs are empty, and its valid bits
    are cleared at the edge on which it leaves. No fill can set a valid bit at that edge, and no later
-   hit merges into a request made before the invalidate.
+   hit merges into a request made before the invalidate. A hit after an invalidate completes with
+   line data requested after the invalidate took effect. A hit before it may complete with data
+   requested before or after.
 
 A lane-1 hit beside a lane-0 configuration
    Both are accepted in the same cycle. The configuration comes first in intake order, so the hit uses

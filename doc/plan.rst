@@ -102,8 +102,9 @@ intake FIFO.
   registers is empty. The condition is a register, so ``res_ready`` reaches only the port registers
   and a few flops. When a result leaves the port, its slot is released towards the distributor.
 
-Throughput follows from the evaluator period. Spread hits keep all four banks busy, so the block
-finishes 4 / P = 2/3 hit per cycle at four lanes. Gathered hits all go to one bank and give 1/P = 1/6.
+Throughput follows from the evaluator period. Spread hits go to the four banks evenly, each group
+of four consecutive hits to all four. They keep all four banks busy, so the block finishes
+4 / P = 2/3 hit per cycle at four lanes. Hits whose banks are random give less. Gathered hits all go to one bank and give 1/P = 1/6.
 The testbench measured 667 spread and 167 gathered hits per thousand cycles on the RTL (*measured*,
 runs ``workload`` and ``gathered``).
 
@@ -198,11 +199,9 @@ finish     17,516                    64%     81.216 x 353.97     62.9%
 =========  ========================  ======  ==================  ==========================
 
 After routing, with the clock trees, scan, hold and timing repairs and the port buffers, the bank
-reaches 61.8% and the finish partition 65.1% (``make checks``, check-cell-mix, on the routed
-layouts of a4b6666). The bank meets its 62%; the finish partition lies 0.1 points over its band of
-64% within a point, from its clock tree (277 um2) and hold cells (360 um2; 62.9% placed). The
-attempts to bring it back are recorded with the closure runs, and the miss is listed in the
-pending list of the sign-off configuration and in the README.
+reaches 61.8% and the finish partition 64.45% (sign-off whole runs of release 1.2 on b25e2b9),
+both within their bands. Release 1.3's ECO brings the bank to 61.98% (sign-off whole run of
+``hau_bank-eco`` on c022869).
 
 We sized the outline twice. The first placement gave the finish partition 15,750 um2, which set its
 width to 73.536 um. The deeper result FIFOs and the reworked multiplier then brought it to about
@@ -334,8 +333,8 @@ Power
 
 The partition grids use M1 rails and M5/M6 straps, with pins on M6. The top grid uses M7, M8 and M9
 straps, joins the partitions' M6 straps and is fed at bump points on M9. The static IR drop limit of
-3% per rail is split as 1.0% inside each partition and 2.0% at the top (6.3 mV and 12.6 mV at
-0.63 V), because the two drops add.
+3% per rail is split as 1.0% inside each partition and 2.0% at the top (7.0 mV and 14.0 mV at
+0.7 V, the voltage that the drop checks divide by), because the two drops add.
 
 For IR analysis a 256x128 or 64x256 macro counts 2 mW and any other macro 1 mW, which gives 14 mW of
 macros per bank and 8 mW in the finish partition. The top's IR run loads each partition instance with
