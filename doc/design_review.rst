@@ -210,7 +210,8 @@ the change's patch and its sign-off configurations.
        again against that bank's views.
      - ``make eco-top``, then the top's ECO sign-off with its [frozen] table
      - The top's ECO timing read +8.6 / +7.0 ps against the ECO'd bank's views, as against release
-       1.2's. The top's whole run with the ECO'd bank is open.
+       1.2's. The top's whole run with the ECO'd bank (release run of 0c989a3) read +9.28 / +6.31 ps
+       and passed every check but the two ``tool:`` drop rows.
    * - E5
      - At the top the sign-off command simulates the bank as its RTL, and the levels check needs the
        bank's run to pass on the same GDS and RTL. The top's design file names the frozen RTL, so the
@@ -220,7 +221,8 @@ the change's patch and its sign-off configurations.
        patched testbench. Its bank macro points at the views, GDS and sign-off report of the bank
        after the ECO.
      - the top's ECO sign-off configuration, levels check
-     - Open until the top's ECO whole run. Its function checks pass on the patched copy.
+     - The levels check passed in the top's ECO whole run (release run of 0c989a3): the runs of
+       ``hau_bank-eco`` and ``hau_finish`` say PASS. Its function checks pass on the patched copy.
    * - E6
      - A top [frozen] table that holds the netlist and base layers fails on any top cell that a
        timing repair adds or resizes. Without the top's signal layers in the table, a reroute of the
@@ -232,7 +234,8 @@ the change's patch and its sign-off configurations.
      - the [frozen] table of the top's ECO sign-off configuration
      - The command refuses a [frozen] start equal to the final layout, and the top's ECO DEF equals
        release 1.2's byte for byte. The table keeps ports, netlist, clock tree and logic against
-       release 1.2's netlist (passing), and ``make eco-top-frozen`` holds the layout by the DEFs.
+       release 1.2's netlist (4 of 4 in the release run of 0c989a3), and ``make eco-top-frozen``
+       holds the layout by the DEFs.
    * - E7
      - The routed bank is filled. Placing the new cells removes fillers, and the final fill adds them
        back, with antenna diodes and hold cells, all counted in ``cells_added``.

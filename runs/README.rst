@@ -56,4 +56,8 @@ hau_bank, ECO patch     f348398 patch        -126.6    -25,783   +4.9      67   
 hau_bank, ECO timing    f348398 final        +5.0      0         +4.8      0        0       see record   ``eco_1_3.rst``
 hau_bank-eco, 1.3       c022869 sign-off     +1.4      0         +0.7      0        0       9,876 um2    ``eco_1_3.rst``
 hau_finish, 1.3         c022869 sign-off     +8.7      0         +2.5      0        0       15,904 um2   ``eco_1_3.rst``
+hau_bank-eco, rel. 1.3  0c989a3 sign-off     +1.4      0         +0.7      0        0       9,876 um2    ``eco_1_3.rst``
+hau_finish, rel. 1.3    0c989a3 sign-off     +8.7      0         +2.5      0        0       15,904 um2   ``eco_1_3.rst``
+hau_top-eco, rel. 1.3   0c989a3 sign-off     +9.3      0         +6.3      0        0       3,237 um2    ``eco_1_3.rst``
+hau_bank-eco, 1.3 bars  0c989a3 sign-off     +1.4      0         +0.7      0        0       9,876 um2    ``eco_1_3.rst``
 ======================= ======= ============ ========= ========= ========= ======== ======= ============ ============================

@@ -157,31 +157,69 @@ and its clear-all variant, which breaks the invariant that a resident line stays
 Release run
 -----------
 
-``make -j3 signoff THREADS=4`` ran on a clean checkout of dc13b1c beside the project. The release's
-levels rebuilt to the same DEFs (bank 0e69c31d, finish partition ca099b58), the ECO'd bank to
-d3fc023e, as in the working checkout. The model checks, floorplan checks, the release's proofs,
-``make eco-model`` and both ECO proofs passed. The two partitions' whole runs were then stopped by
-the kernel's out-of-memory killer, while a CI trial shared the machine. After the top's [frozen]
-change the same folder was brought to c022869, which changes only the top's ECO configuration and
-make files, and ``make -j2 signoff-hau_top-eco THREADS=4 SIGNOFF_JOBS=7`` ran the partitions again::
+Release 1.3 is commit 0c989a3. ``make -j3 signoff THREADS=4`` ran on a clean checkout of that commit
+beside the project, so that the sign-off command compared the lock (``PASS lock 2 of 2`` in every
+run), with ``build/`` an empty folder: 6,047 s, exit 0. Its first attempt stopped at once because
+the machine lacked Debian's rumur, which ``make eco-model`` needs (the README lists it); the second,
+after ``apt-get install rumur``, ran from the start in the same empty folder. The release's levels
+rebuilt to the DEFs of release 1.2 (bank 0e69c31d, finish partition ca099b58, top 0a1da378), the
+ECO'd bank to d3fc023e, and the top's ECO database equals release 1.2's top. The model checks,
+floorplan checks, the release's proofs, ``make eco-model``, both ECO proofs and
+``make eco-top-frozen`` passed, then the three whole runs and ``make eco-checks``. The sign-off
+command's verdicts, from ``build/signoff/*/report.json`` and the run's log::
 
     SIGNOFF PASS hau_bank-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS hau_finish: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    PASS  frozen       7 of 7 items passed        (placement: frozen.except allows 639 changes)
-    PASS  goals        5 of 5 items passed        (nets_rerouted = 3167, with no bound)
+    SIGNOFF OPEN hau_top-eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
 
-The ECO'd bank: setup +1.45 ps, hold +0.67 ps, utilization 61.98%, 89.2 mW, drop 0.79%,
-``cells_added`` 1,329, ``cells_removed`` 639, ``cells_resized`` 16, ``cells_moved`` 0; mutants
-96.7% and 100%. The finish partition's figures equal release 1.2's. The top's whole run with the
-ECO'd bank started after them and had not ended when this record was written; the release bars on
-the ECO'd bank were not run.
+    hau_bank-eco  PASS  frozen  7 of 7 items passed   (placement: frozen.except allows 639 changes)
+    hau_bank-eco  PASS  goals   5 of 5 items passed   (nets_rerouted = 3167, with no bound)
+    hau_top-eco   PASS  frozen  4 of 4 items passed   (ports, netlist, clock_tree, logic: 0 changes each)
+    hau_top-eco   PASS  levels  2 of 2 items passed   (build/signoff/hau_bank-eco/report.json says PASS,
+                                                       build/signoff/hau_finish/report.json says PASS)
+    hau_top-eco   PASS  goals   3 of 3 items passed   (667 and 167 hits per kcycle, die 1.8814e+05 um2)
+    hau_top-eco   OPEN  ir      0 of 2 items passed
+        fail drop/VDD: 3.8106 % (at most 2), 26.7 mV at u_bank2 (124.494, 79.497) [open: tool: ...]
+        fail drop/VSS: 3.8709 % (at most 2), 27.1 mV at u_bank2 (124.494, 79.113) [open: tool: ...]
+
+The top's two pending rows, written as ``hau_top*:ir:drop/VDD`` and ``/VSS``, took in the run of
+``hau_top-eco``: the drop items read ``open``, with the rows' reasons, and not ``fail``. They were
+tried again in this run and read as in every run of the top since a4b6666.
+
+=====================  ============  ============  =============  ========  ==========  ========
+level                  setup (ps)    hold (ps)     cell area um2  power mW  mutants     coverage
+=====================  ============  ============  =============  ========  ==========  ========
+``hau_bank-eco``       +1.45         +0.67         9,876.3        89.2      96.7 / 100  100%
+``hau_finish``         +8.65         +2.45         15,904         133.8     90 / 100    100%
+``hau_top-eco``        +9.28         +6.31         3,236.7        506.65    100 / 85    100%
+=====================  ============  ============  =============  ========  ==========  ========
+
+The ECO'd bank's ``cells_added`` is 1,329, ``cells_removed`` 639, ``cells_resized`` 16 and
+``cells_moved`` 0, with utilization 61.98% and drop 0.79%. The top's figures equal release 1.2's:
+its own layout is release 1.2's, and its whole power counts each bank with the ECO'd bank's 89.22 mW.
+The figures are in ``runs/signoff.csv`` (``--record``).
+
+The release bars ran on the same checkout and layouts, beside the top's whole run:
+``signoff run signoff/hau_bank-eco.toml --release -j 6 --out build/signoff/release-hau_bank-eco``::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS hau_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The CI run of 0c989a3, on landing, took 3,692 s and passed.
+
+An earlier clean checkout of dc13b1c, brought to c022869 after the top's [frozen] change, gave the
+same verdicts and figures at ``hau_bank-eco`` and ``hau_finish`` (its first partition runs were
+stopped by the kernel's out-of-memory killer while a CI trial shared the machine); its top run was
+stopped with the session and gave no verdict. The rows of c022869 in the run table are that run.
 
 Own checks
 ----------
 
 ``make eco-checks`` runs the project's checks in a second root of the project whose ``build/`` holds
 the ECO'd bank beside release 1.2's finish partition and top, and whose ``rtl/`` is the patched copy.
-On the kept layout, in the working checkout::
+Its ``build/signoff`` links the whole runs of ``hau_bank-eco``, ``hau_finish`` and ``hau_top-eco``.
+In the release run of 0c989a3::
 
     pass flat-timing      (setup +3.7 ps SS, hold +5.0 ps FF, both modes)
     pass clock-tree       (insertion 569.6 ps SS and 395.8 ps FF, skew 68.0 ps SS and 52.5 ps FF)
@@ -191,15 +229,16 @@ On the kept layout, in the working checkout::
     pass latency          (3, 3 and 2 cycles)
     pass bus-budget       (least margin 37.0 ps)
     pass flow-budget
-    FAIL ir-budget        (no run of the top's ECO configuration to read)
+    pass ir-budget        (VDD 2.03%, VSS 1.95%, at most 3.0%: the top's own cells, and the ECO'd
+                           bank's worst drop from its whole run)
 
 On the layout before the port swaps check-flow-budget had failed at ``fill_n_in[172]`` (above).
 
 What failed or went unchecked
 -----------------------------
 
-- The top's whole run with the ECO'd bank, the drop budget that reads it, and the release bars on
-  the ECO'd bank were not made in this record's time.
+- The top's static drop in the sign-off command's run: 3.81% on VDD and 3.87% on VSS against
+  2.0%, open on the two ``tool:`` rows (README, Open). The drop budget stands in.
 - The sign-off command's [frozen] table of the top judges the netlist kinds only; the layout kinds
   rest on ``make eco-top-frozen``.
 

@@ -55,3 +55,17 @@ hau_top,setup_slack_ns,0.009277
 hau_top,synth_cells,15768
 hau_top,timed_endpoints,26014
 hau_top,wire_length_um,388405
+hau_top-eco,bench_gathered_hits_per_kcycle,167
+hau_top-eco,bench_spread_hits_per_kcycle,667
+hau_top-eco,cell_area_um2,3236.75
+hau_top-eco,core_area_um2,188028
+hau_top-eco,die_area_um2,188138
+hau_top-eco,excepted_endpoints,0
+hau_top-eco,exceptions,2
+hau_top-eco,hold_slack_ns,0.006307
+hau_top-eco,period_ns,0.68
+hau_top-eco,power_mw,506.653
+hau_top-eco,setup_slack_ns,0.009277
+hau_top-eco,synth_cells,15768
+hau_top-eco,timed_endpoints,26014
+hau_top-eco,wire_length_um,388405

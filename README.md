@@ -29,7 +29,10 @@ table.
 Release 1.2 is commit b25e2b9. Its figures come from `make signoff` run on a clean checkout of
 that commit beside the project (`runs/release.rst`): every level rebuilt to GDS, the equivalence
 checks, the sign-off command's whole run of each level and the project's own checks (`make
-checks`). Later commits change documents only. The first candidate of release 1.2, 77880fa, failed
+checks`). Later commits leave release 1.2's build as it was: on a clean checkout of 0c989a3 its
+three DEFs rebuilt byte for byte (bank 0e69c31d, finish ca099b58, top 0a1da378), and after
+3d8179d, which changes a comment in the finish partition's constraints, the finish partition
+rebuilt to the same DEF. The first candidate of release 1.2, 77880fa, failed
 the top's electrical check. Releases 1.1 (3fac466) and 1.0 (9f26443) stay buildable from their
 commits.
 
@@ -60,30 +63,34 @@ commits.
 | scan chains | at most 2,000 flops each | bank 873, finish 1,594, top 846; shift passes | `make checks` |
 | DRC, LVS | clean | clean at every level (DRC on a sample of windows, see Open) | whole runs |
 
-Release 1.3, from the clean checkout of c022869 (`runs/eco_1_3.rst`), where they differ from release
-1.2 or are new:
+Release 1.3 is commit 0c989a3. Its figures come from `make signoff` run on a clean checkout of
+that commit beside the project (`runs/eco_1_3.rst`, section Release run), where they differ from
+release 1.2 or are new:
 
 | target | specification | measured | run |
 |---|---|---|---|
 | setup / hold, ECO'd bank | 0 / 0 | +1.45 / +0.67 ps | whole run of `hau_bank-eco` |
+| setup / hold, top with the ECO'd bank (by its views) | 0 / 0 | +9.28 / +6.31 ps | whole run of `hau_top-eco` |
 | utilization, ECO'd bank | 62% within a point | 61.98% | whole run of `hau_bank-eco` |
 | ECO cells | moved 0; added at most the cones' 1,262 plus 202 for repair | moved 0, added 1,329 (67 repair buffers), removed 639, swapped in place 16, nets rerouted 3,167 | whole run of `hau_bank-eco`, `make eco-cells` |
 | mutants, patched copy | 26 of 30 / 14 of 20 | bank 96.7% / 100%, top 100% / 85%; 7 planted faults of the new logic all caught | function runs, `make eco-mutants-new` |
 | flat timing with the ECO'd bank | 0 / 0 | setup +3.7 ps SS, hold +5.0 ps FF | `make eco-checks` |
 | hold cells, ECO'd bank / whole design | under 7% | 1.87% / 2.11% | `make eco-checks` |
+| static IR drop | 1.0% a partition, 2.0% the top | ECO'd bank 0.79%, top 3.81% VDD, 3.87% VSS at the partitions' centre nodes | whole runs |
+| drop from bump to cell (own check in place of the top's figure) | at most 3% | 2.03% VDD, 1.95% VSS | `make eco-checks` |
+| power, workload | no limit | ECO'd bank 89.2 mW, whole design 506.65 mW | whole runs |
+| release bars on the ECO'd bank | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `signoff run --release` |
 
 ## Status
 
-**Dinajpur-HAU 1.3 is not signed off.** On a clean checkout of c022869 beside the project,
-`SIGNOFF PASS hau_bank-eco` (29 checks, [frozen] passing) and `SIGNOFF PASS hau_finish`. The top's
-whole run with the ECO'd bank (`hau_top-eco`) had not been made when this was written, and
-`signoff run --release` on the ECO'd bank has not been run. The ECO's routed netlist is proved equal
-to the patched RTL, and against release 1.2's routed netlist it differs at the 320 valid registers
-alone. Every own check passes on the ECO'd design except the drop budget, which needs the top's
-run (`make eco-checks`, on the same layouts). The first `make signoff` on that checkout (at
-dc13b1c) passed its builds, proofs and model checks; its two partition runs were stopped by the
-kernel's out-of-memory killer while a CI trial shared the machine, and were made again with
-`make -j2 signoff-hau_top-eco`, where the top's run then follows.
+**Dinajpur-HAU 1.3 (0c989a3) is not signed off**, for the cause that stops release 1.2. In the
+release run of 0c989a3 (`make -j3 signoff THREADS=4` on a clean checkout beside the project, 6,047 s,
+exit 0): `SIGNOFF PASS hau_bank-eco` (29 checks; [frozen] 7 of 7, goals 5 of 5), `SIGNOFF PASS
+hau_finish` (28 checks), and `SIGNOFF OPEN hau_top-eco` on the two static drop rows alone ([frozen]
+4 of 4, levels 2 of 2). With the release bars on the same checkout and layouts, `SIGNOFF PASS
+hau_bank-eco` (30 checks). Every own check of `make eco-checks` passes on the ECO'd design, the drop
+budget included. The ECO's routed netlist is proved equal to the patched RTL, and against release
+1.2's routed netlist it differs at the 320 valid registers alone.
 
 **Dinajpur-HAU 1.2 is not signed off.** In the release run of b25e2b9: `SIGNOFF PASS hau_bank`
 and `SIGNOFF PASS hau_finish`, and `SIGNOFF OPEN hau_top` on the two static drop rows alone, which stand open as a fault of the
@@ -122,18 +129,20 @@ Closed:
   electrical check there, 327.3 ps against 320 ps.
 - The top's flow budgets, one figure per partition pin from the bank's own sides, written by
   `make flow-budgets` and held to their derivation by check-flow-budget (b25e2b9).
+- Release 1.3, the one-line invalidate as an ECO on release 1.2's routed bank (0c989a3,
+  `runs/eco_1_3.rst`): no start cell moved, `SIGNOFF PASS hau_bank-eco` with [frozen] and its
+  goals, also with the release bars; the top's whole run with the ECO'd bank open on the two drop
+  rows alone; every own check passing on the ECO'd design; the ECO's netlist proved equal to the
+  patched RTL.
 
 Open (the drop rows stand in `signoff/pending` with their figures and causes):
 
-- Release 1.3: the top's whole run with the ECO'd bank, the own drop budget on it, and the release
-  bars on the ECO'd bank. The flow's timing of release 1.2's top against the ECO'd bank's views
-  reads +8.6 ps setup and +7.0 ps hold, as against release 1.2's views, and the top's layout is
-  release 1.2's byte for byte (`make eco-top-frozen`).
 - The sign-off command refuses a [frozen] start that equals the final layout, so the top's ECO
   table holds the netlist kinds against release 1.2's routed netlist, and `make eco-top-frozen`
   holds the layout kinds by comparing the DEFs.
 - Top static drop: 3.81% on VDD and 3.87% on VSS against 2.0%, at the partitions' centre nodes,
-  tried again in the release run with the same result. The sign-off command loads each partition
+  tried again in the release runs of release 1.2 and of release 1.3 (0c989a3, `hau_top-eco`, whose
+  run the rows cover) with the same result. The sign-off command loads each partition
   as one sink per supply pin stripe at its centre column, and most of the drop lies on the last
   microns of pin and on the M8 that carries the lumped column (`runs/closure.rst`), so the rows
   start with `tool:`. The project's own check stands in: from the bumps to the worst cell of any
@@ -154,19 +163,17 @@ full size: every level through detailed routing, GDS and its views, with `signof
 every level, the floorplan and scan check (and its planted-fault test), the sign-off command's
 macro, grid, routing, parasitics and slack checks on each routed level, where any miss that
 `signoff/pending` does not list fails, and equivalence of the routed netlists with the RTL. CI at the stop
-that landed 26a8759 (the files of b25e2b9; later commits change documents only) passed in 2,220 s.
-A CI trial on a clean checkout of b25e2b9 with an empty HOME had passed in 3,224 s, at a lower
-priority beside the release run's sign-off runs. `make checks` runs the project's own checks. `make signoff`
+that landed 0c989a3 (release 1.3) passed in 3,692 s; at the stop that landed release 1.2's files, in
+2,220 s. `make checks` runs the project's own checks. `make signoff`
 rebuilds every level to GDS, applies the ECO, and runs the sign-off command in full on release 1.3
 (the ECO'd bank, the finish partition, the top with the ECO'd bank), then the own checks on that
 design (`make eco-checks`). CI also runs the patched copy's function checks, the ECO with its
 incremental route, the routed-layout checks of the ECO'd bank and the top around it, and the ECO's
-proofs; a CI trial of dc13b1c on a clean checkout stopped at the top's ECO layout check, whose
-[frozen] start was then changed (c022869), after 6,212 s beside the release run.
+proofs.
 
 The project needs the installed `signoff` command (the project's sign-off), the team's synthesis,
 layout, simulation and equivalence tools listed in `tools/README.rst`, OpenROAD, Verilator, Python 3,
-and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` needs Debian's rumur.
+and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` and `make signoff` (through `make eco-model`) need Debian's rumur.
 
 | folder | contents |
 |---|---|
