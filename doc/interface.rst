@@ -49,10 +49,11 @@ Protocols
   transfers, except as section Reset says.
 * The fill port is credit based. The L1 holds the credits and sends a fill only while it holds one.
   After the unit leaves reset it grants ``FILL_CREDITS`` = 4 pulses of ``fill_credit`` on consecutive
-  cycles. The first pulse follows the edge at which the ports open. It then returns one pulse for each fill that it registers, one cycle after the fill port
-  register. A return that falls within the initial grant is sent after it, so the first run of
-  pulses can be longer than ``FILL_CREDITS``. Fills may come back in any order, and each echoes in ``fill_id``
-  the bank, kind and MSHR of its request.
+  cycles. The first pulse follows the edge at which the ports open. It then returns one pulse for
+  each fill that it registers, one cycle after the fill port register. A return that falls within
+  the initial grant is sent after it, so the first run of pulses can be longer than
+  ``FILL_CREDITS``. Fills may come back in any order, and each echoes in ``fill_id`` the bank, kind
+  and MSHR of its request.
 * The result port is valid/ready, and ``res_valid`` and ``res_data`` are register outputs. They
   hold until the result transfers, except as section Reset says. Results leave out of order. The
   tag identifies the hit.
