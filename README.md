@@ -163,8 +163,8 @@ full size: every level through detailed routing, GDS and its views, with `signof
 every level, the floorplan and scan check (and its planted-fault test), the sign-off command's
 macro, grid, routing, parasitics and slack checks on each routed level, where any miss that
 `signoff/pending` does not list fails, and equivalence of the routed netlists with the RTL. CI at the stop
-that landed 0c989a3 (release 1.3) passed in 3,692 s; at the stop that landed release 1.2's files, in
-2,220 s. `make checks` runs the project's own checks. `make signoff`
+that landed 0c989a3 (release 1.3) passed in 3,692 s, and a CI trial of da5f21c on a clean checkout
+with an empty HOME in 2,065 s; at the stop that landed release 1.2's files, in 2,220 s. `make checks` runs the project's own checks. `make signoff`
 rebuilds every level to GDS, applies the ECO, and runs the sign-off command in full on release 1.3
 (the ECO'd bank, the finish partition, the top with the ECO'd bank), then the own checks on that
 design (`make eco-checks`). CI also runs the patched copy's function checks, the ECO with its
